@@ -1,0 +1,484 @@
+Glasseye-LDC specification
+==========================
+
+Glasseye-LDC takes the range image of a 320x240 iToF sensor, one 16-bit range
+word per pixel in raster order, and produces two streams. The point stream
+gives the X, Y and Z of every pixel in the camera frame. The rectified depth
+stream gives the same scene resampled onto an undistorted 320x240 pinhole
+grid, nearest surface first, with single-pixel holes filled. Both run at one
+pixel per cycle of the 115 MHz core clock. The block is one flat hard macro in
+IHP SG13G2 with six SRAMs, signed off as one level, ``glasseye_ldc``.
+
+We keep the projection simple by noting that X/Z and Y/Z depend only on the
+ray, not on the range. The splat pattern is therefore a fixed remap of the
+sensor grid, and only the quantization of X, Y and Z moves a point by a pixel
+at short range. Consecutive pixels land on the same or the next output pixel,
+except where the lens compresses the image.
+
+Every number and rule that verification needs is given once, here or in the
+interface description (ports, registers, and the outcome where requests meet).
+The reference model in ``model/`` follows this text bit for bit.
+
+Notation
+--------
+
+- ``>>`` is an arithmetic shift right, which rounds towards minus infinity.
+- Qm.n is a two's complement number with n fraction bits. Unsigned formats are
+  called UQm.n.
+- A row or line number ``v`` counts from 0 at the top, a column ``u`` from 0
+  at the left.
+
+Pixel stream
+------------
+
+A range word is accepted on the rising edge of ``clk`` where ``depth_valid``
+and ``depth_ready`` are both high. Range is unsigned, 0.25 mm per LSB. The
+pixel position (u, v) comes from counters:
+
+- a word with ``depth_sof`` is pixel (0, 0) of a new frame;
+- the word after one with ``depth_eol`` is column 0 of the next line;
+- any other word is the next column of the same line.
+
+``depth_sof`` and ``depth_eol`` may come on the same word (a line of one
+pixel). After a core reset, words are accepted and dropped until one carries
+``depth_sof``. Dropped words give no point and no rectified output, and set
+the status bit ``wait_sof``.
+
+A frame is *open* from its ``sof`` word until the ``eol`` word of line 239.
+Words that arrive while no frame is open, other than after a reset, are lines
+240 and beyond (see Frame and marker errors).
+
+Pipeline
+--------
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+P0     input register, pixel position (u, v), line start checks
+P1     horizontal ray interpolation, rounded half up
+P2     range times x, y and z, first multiplier stage
+P3     second multiplier stage
+P4     rounding half away from zero to 0.5 mm
+P5     point output register at the east edge, a two-entry skid buffer
+=====  ==============================================================
+
+The accepting edge loads P0. P5 is loaded five edges later and the receiver
+takes the point on the sixth edge, so the point latency is 6 cycles against a
+limit of 7. Back-pressure from ``point_ready`` stalls P0 to P4. P5 sends its
+stall west from its own fill state, a register, so no path runs from
+``point_ready`` across the die. ``depth_ready`` is itself a register, and P0
+holds a two-entry skid buffer so that it can be.
+
+The projector and splat engine never stall. They take each point from P4 on
+the cycle it moves into P5, and a bubble on every other cycle.
+
+Ray interpolator
+----------------
+
+The lens is described by a grid of 21 x 16 unit ray vectors P(c, r), one at
+pixel (16c, 16r) for c = 0..20 and r = 0..15. Each component is Q1.15. A grid
+entry is stored as one 48-bit word {z, y, x} (x in bits 15:0).
+
+Grid rows are split by parity. Even rows live in ray RAM 0 and odd rows in ray
+RAM 1, each at word address 21 * (r / 2) + c. Both RAMs are 256x48.
+
+For pixel (u, v) with u <= 319 and v <= 239, let c = u / 16, fu = u mod 16,
+r = v / 16 and fv = v mod 16. For each component:
+
+- vertical, exact: V(c) = (16 - fv) * P(c, r) + fv * P(c, r + 1), 21 bits
+- horizontal, exact: S = (16 - fu) * V(c) + fu * V(c + 1), 26 bits
+- result: ray = (S + 128) >> 8, Q1.15
+
+This equals the four-term bilinear sum rounded half up, and it cannot leave
+the Q1.15 range.
+
+A column engine computes V(c) one column ahead of the pixel stream, from one
+word of each RAM. At the start of every 16-pixel segment the right column
+register moves to the left one. During the last segment of a line the engine
+fetches columns 0 and 1 of the next line (line 0 after line 239). The RAMs are
+idle in 14 of every 16 cycles, and grid writes from the register ring use that
+time (see Register ring).
+
+The first pixel of every line waits in P0 until the column registers hold
+columns 0 and 1 *for that line and for the grid as it now stands*. In a normal
+stream they were fetched during the line before, and no wait occurs. After a
+short line, a ``sof`` that does not follow line 239, or a grid write since the
+prefetch began, the engine fetches them again and P0 waits, for at most 8
+cycles. Pixels of lines 240 and beyond, and pixels beyond column 319, are not
+interpolated.
+
+Point converter
+---------------
+
+For each component q (Q1.15) and range d (unsigned 16 bits), the product
+p = d * q is exact (33 bits signed), in units of 2^-15 * 0.25 mm. The result
+at 0.5 mm per LSB is p / 2^16 rounded half away from zero:
+
+- p >= 0: (p + 2^15) >> 16
+- p < 0: -((-p + 2^15) >> 16)
+
+The result always fits a signed 16-bit word. The point is {Z, Y, X} with X in
+bits 15:0. A pixel beyond column 319 or row 239 gives the point 0.
+
+Projector
+---------
+
+A point with Z <= 0 is not projected. For 1 <= Z <= 32767:
+
+1. Normalize: e in 0..14 is the shift that puts Zn = Z * 2^e in
+   [2^14, 2^15).
+2. Reciprocal, W = ``RECIP_WIDTH`` bits: R = floor(2^(W+14) / Zn), and the
+   ratio shift k = W - 1 - e. Only Zn = 2^14 gives R = 2^W, one bit too many;
+   that case is held as R = 2^(W-1) with k = W - 2 - e, so a power of two stays
+   exact. k >= 0 for every W from 16 to 20.
+3. Ratios, Q.15: rx = (X * R) >> k and ry = (Y * R) >> k. Each is saturated to
+   18 bits signed, [-2^17, 2^17 - 1], which is a ratio in [-4, 4).
+4. Projection: u' = (fx * rx + cx * 2^15 + 2^21) >> 22, and v' likewise with
+   fy, ry and cy. fx, fy, cx and cy are registers in UQ9.7. The sum is exact,
+   so u' is rounded to the nearest pixel with ties up.
+
+The point lands on the output grid when 0 <= u' <= 319 and 0 <= v' <= 239.
+The projector takes one point per cycle whatever W is, and its latency is a
+fixed number of cycles.
+
+``RECIP_WIDTH`` is 18 as planned and may be set from 16 to 20 after the first
+synthesis. The output streams do not depend on its value except through R.
+
+Splat engine
+------------
+
+The output window holds 12 rows of 320 entries. An entry is 16 bits: bit 15
+valid, bits 14:0 Z. A 32-bit window word holds two neighbouring entries, the
+even column in bits 15:0 and the odd column in bits 31:16.
+
+For a point at (u', v'):
+
+- slot s = v' mod 12 (240 is a multiple of 12, so slots run on across frames)
+- word k = u' / 2, bank b = k mod 4, address a = 40 * s + k / 4 (0..479)
+- half h = u' mod 2
+
+Each bank is one two-port 512x32 RAM. Port A reads and port B writes.
+
+=====  =====================================================================
+stage  work
+=====  =====================================================================
+S0     bank, address and half from (u', v'); grid and displacement test
+S1     read on port A of the point's bank, skipped when the word is in flight
+S2     read data into that bank's own read register, placed at its pins
+S3     bank select, bypass, half select, depth compare, new word into the
+       write register
+S4     write on port B
+=====  =====================================================================
+
+A point *writes* its entry {1, Z[14:0]} into its half when the stored entry is
+invalid or the stored Z is greater than the point's Z. Ties and farther points
+leave the word as it is. The whole word is written, so the other half is
+carried through.
+
+A point misses the results of up to three points ahead of it, since its read
+issues one edge after the previous point's and a write lands three edges
+after its read. The last of these lands on the edge of its read, where the RAM
+gives no defined data. S3 therefore keeps the *result* of each of the last
+three window accesses (bank, address and the word as S3 left it), whether or
+not that access wrote. A point takes the youngest of these whose bank and
+address match its own, and the bank's read register only when none matches.
+The address compare runs one stage early. This loop, from the result
+registers through the bypass and compare back to themselves, is the one
+single-cycle loop in the block.
+
+A point is dropped, keeps its token and loses its write when any of these
+holds: Z <= 0; (u', v') is off the output grid; v' < L - D or v' > L + D,
+where L is the point's own line and D the frame's displacement. Each drop adds
+one to the saturating ``drop_count`` register and sets the status bit
+``point_dropped``. Pixels beyond column 319 or row 239 write nothing and are
+not counted.
+
+Tokens, release and the window slots
+------------------------------------
+
+Every accepted pixel of an open frame sends a token through the projector and
+S0 to S4, with its line L, its ``eol`` and ``sof`` markers and the frame's D,
+whether its point writes or not. A slot is *free*, *open* or *released*.
+
+- Opening. The first pixel of line v is accepted only when the slot of row
+  v + D is free (rows beyond 239 need none); the slot is then open. The
+  ``sof`` pixel needs the slots of rows 0 to D. Only line starts wait, so
+  back-pressure from the window acts only there.
+- Release. When the ``eol`` token of line L leaves S4, every row up to L - D is
+  released. The ``eol`` token of line 239 releases every row of the frame
+  still held, and ends the frame.
+- Early start of frame. A ``sof`` while a frame is open closes the old frame.
+  P0 sends a close token ahead of the ``sof`` pixel, which waits one cycle.
+  When the close token leaves S4 it releases every row up to min(Lmax + D,
+  239), where Lmax is the last line of the old frame that had an accepted
+  pixel. These rows are output and cleared as usual, and the last of them is
+  the last rectified row of the old frame.
+- Drain order. Released rows go to the drain in the order in which they were
+  released, across frames too.
+
+D is the ``displacement`` register, 0 to 4. A working copy is taken with each
+``sof`` and travels with the tokens, so a write takes effect at the next frame
+and a normal ``sof`` never waits for the old frame's release. With D = 4, nine
+slots take splats (rows L - 4 to L + 4) and three hold rows for the drain,
+which gives the drain two lines of slack. D = 5 would leave the drain none, so
+writes of 5 to 7 read back as 4.
+
+Drain
+-----
+
+The drain takes released rows in order. For each it reads the row's 160 words
+on port A at the lowest priority, with a lookahead of up to four words so that
+it can read around the splat engine's bank, and sends 320 entries to the
+rectified output in column order, with no gap between rows while
+``rect_ready`` is high.
+
+Hole fill. An entry at column u (1 <= u <= 318) that is invalid is filled when
+the entries at u - 1 and u + 1 are both valid and their Z differ by no more
+than the ``fill_threshold`` register. It then takes the smaller of the two Z.
+Neighbours are always the stored entries, never filled ones. Columns 0 and 319
+are never filled.
+
+Output word on ``rect_data``:
+
+=====================  ===================
+entry                  rect_data
+=====================  ===================
+valid, Z               {1'b0, Z}
+filled from Z          {1'b1, Z}
+hole                   16'h0000
+=====================  ===================
+
+``rect_sof`` marks row 0 column 0 and ``rect_eol`` column 319 of every row.
+The drain writes zero to each word it has read, on port B at the lowest
+priority, from a queue. A slot is free once the last clear of its row is
+written.
+
+A released row never receives a splat, because every later token lands on a
+higher row, so the drain and the splat engine never touch the same word.
+
+Frame and marker errors
+-----------------------
+
+=============================  ============================================  ===============
+case                           outcome                                       status bit
+=============================  ============================================  ===============
+``eol`` before column 319      the line ends short; the next line starts at  ``short_line``
+                               column 0 after a column fetch
+pixel beyond column 319        point 0, no splat                             ``long_line``
+``sof`` while a frame is open  old frame closed as in Tokens; new frame      ``early_sof``
+                               starts; column fetch if not after line 239
+pixel of line 240 or beyond    point 0, no splat, no release                 ``extra_line``
+words before the first         accepted and dropped, no point                ``wait_sof``
+``sof`` after a core reset
+point dropped from the window  see Splat engine, counted in ``drop_count``   ``point_dropped``
+=============================  ============================================  ===============
+
+Status bits are sticky and cleared by writing 1.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` at 50 MHz, 16 bits and a valid per word, with
+no back-pressure. A word with ``ring_in_valid`` low is idle.
+
+A packet is a command word followed on the next cycle by a data word, and at
+least one idle word follows every packet.
+
+=======  ==========================================================
+bits     command word
+=======  ==========================================================
+15       answered
+14       write (1) or read (0)
+13:8     node number
+7:0      register address
+=======  ==========================================================
+
+This node's number is 6'h0C. The node takes the first valid word after an idle
+as a command and the next word as its data. A packet cut short by an idle, or
+any further valid words before the next idle, are passed on without effect.
+After its own reset the node outputs idles and ignores its input until it has
+seen an idle input word.
+
+The node delays every word by exactly 16 ring cycles: a word sampled on
+``ring_in_*`` at edge n is driven on ``ring_out_*`` from edge n + 16. Packets
+with another node number, idles and malformed packets pass unchanged. For a
+packet with its own number the node carries out the access in the core
+domain:
+
+- write: the register is written; the packet passes with the answered bit
+  set.
+- read: the data word is replaced by the register's value; the answered bit is
+  set.
+
+The answered bit is set only for an access that was carried out. While the
+core is in reset, the ring side pushes nothing and passes its own packets on
+as received.
+
+Delay budget. The request crosses in an asynchronous FIFO with Gray-coded
+pointers, three stages into the core domain, and the answer returns in a
+second FIFO with three stages into the ring domain. From the capture of the
+command word at edge n: decode and push by n + 2 (40 ns); pointer crossing and
+skew, 4 core cycles (35 ns); register access and push, 3 core cycles (26 ns);
+pointer crossing back, 4 ring cycles (80 ns); pop, 1 ring cycle (20 ns). The
+answer is in the ring domain about 201 ns after edge n. It is needed when the
+command word enters the output register at edge n + 15 (300 ns), which leaves
+about 100 ns, five ring cycles, of margin. Answers carry a three-bit tag of
+their request, and one whose packet has already left is dropped.
+
+Resets of the crossing. Both ends of both FIFOs are cleared while either
+domain is in reset. Each reset has a copy in the other domain that asserts
+*and* releases through a two-flop synchronizer, and it clears that domain's
+FIFO logic synchronously. The pointer synchronizers have three stages, one
+more than the reset copy, so the clear reaches a side before the other side's
+cleared pointer can. No register of the core is written, and no ring word is
+corrupted, by a reset of the other domain.
+
+Ray grid access. The grid is loaded through ``grid_address`` and the three
+data registers ``grid_x``, ``grid_y`` and ``grid_z``. A write to ``grid_z``
+writes {z, y, x} at the address and moves the address on. A write to
+``grid_address`` reads the entry there into the three data registers. A read
+of ``grid_z`` returns z, moves the address on and reads the next entry. A grid
+write takes the RAM ahead of the column engine, which loses one cycle of its
+slack, and marks the prefetched columns stale (see Ray interpolator).
+
+Memory BIST
+-----------
+
+A controller runs March C- through the RAMs' BIST ports:
+
+  {⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0)}
+
+over addresses 0 to 511, with a solid background (0 is all zeros) and then an
+alternating one (0 is 0101..., 5 in every nibble), because a solid background
+leaves coupling between bits of one word untested (Chen et al., "Design for a
+new Mbist algorithm March 3CL", section on intra-word coupling faults). The
+first pass tests port A of all six RAMs in parallel, the second port B of the
+four banks. The 256-word RAMs idle while the address is 256 or above. That is
+2 * 2 * 10 * 512 = 20,480 cycles, about 178 us at 115 MHz.
+
+A comparator at each RAM checks the registered read data. Each RAM has a
+sticky fail bit. RAMs are numbered 0 and 1 (ray RAMs) and 2 to 5 (banks 0 to
+3). ``bist_control`` can invert the expected data of one RAM, so that every
+comparator can be seen to fail.
+
+BIST starts when the synchronized ``mbist_en`` rises. ``depth_ready``,
+``point_valid`` and ``rect_valid`` fall and what was in flight is lost. The
+BIST_EN pin of every port stays high for the whole run, and the port not under
+test keeps its BIST MEN low, so no splat, drain or grid access reaches a RAM.
+Every MEN is held low for one cycle on each side of a BIST_EN change, as the
+RAM datasheet requires. ``mbist_done`` rises when the run ends and
+``mbist_fail`` shows the OR of the fail bits. BIST is left by ``mbist_en``
+falling and then a core reset, after which the grid must be loaded again. A
+core reset during a run abandons it.
+
+Clocks, resets and modes
+------------------------
+
+==============  ========  ===============================================
+clock           period    domain
+==============  ========  ===============================================
+``clk``         8.70 ns   everything but the ring side of the ring node
+``ring_clk``    20.0 ns   ring capture, delay line, decode, FIFO ends
+==============  ========  ===============================================
+
+The clocks are asynchronous. The only crossings are the two FIFOs, the reset
+copies (each reset into the other domain) and the synchronizer on
+``mbist_en``. Each reset asserts asynchronously and releases through its own
+two-flop synchronizer.
+
+- Core reset (``rst_n``): ``depth_ready``, ``point_valid`` and ``rect_valid``
+  are low. The ring node passes packets on and answers none of its own.
+  Registers return to their reset values. After release a sweep clears all
+  1,920 window words on both ports of all banks (240 cycles), and
+  ``depth_ready`` stays low until it ends. The grid RAMs keep their contents.
+- Ring reset (``ring_rst_n``): ``ring_out_valid`` is low and ring input is
+  ignored. The core keeps its registers and its traffic.
+
+=============  ==================================  =========================
+mode           clocks                              held by case analysis
+=============  ==================================  =========================
+``func``       ``clk`` 8.70 ns, ``ring_clk`` 20 ns  scan_en 0, scan_mode 0,
+                                                   mbist_en 0
+``mbist``      as ``func``                         scan_en 0, scan_mode 0,
+                                                   mbist_en 1
+``scan_shift`` both clocks 40 ns                   scan_en 1, scan_mode 1
+=============  ==================================  =========================
+
+Test structures
+---------------
+
+Scan replaces every flop after the floorplan and stitches eight chains by
+location after a first global placement, seven on ``clk`` and one on
+``ring_clk``, so no chain crosses a domain. ``scan_mode`` bypasses the reset
+synchronizers and ``scan_en`` opens every clock gate through its test pin. No
+chain ends on a synchronizer's first stage. Clock gates cover each pipeline
+stage group, each bank port and the register file. RAMs, clock gates and
+synchronizers each sit behind a wrapper module. The scan ports stand in the
+RTL with ``scan_out`` tied low until the chains are stitched.
+
+Sizes and margins
+-----------------
+
+Window slots. Rows L - D to L + D take splats (2D + 1 = 9 at D = 4). A row
+released at the ``eol`` of line L + D still waits for the drain, which takes
+one line time per row. Three more slots let the drain lag by two lines, so 12
+slots of 320 entries, 480 words a bank, in 512-word RAMs.
+
+Bypass depth. A read issues one edge after the previous point's read and its
+write lands three edges after its read, so three results are in flight.
+
+Latency. P0 to P5 gives 6 cycles from acceptance to the taking edge, one under
+the limit. The spare cycle is left for the multipliers if placement asks.
+
+Outline. The six RAMs take 2 x 70,850 um2 (ray) and 4 x 150,650 um2 (banks),
+744,000 um2 in all. A core of 2,050 x 1,280 um less the keep-out (a fifth of
+the width by a quarter of the height) is 2.49 mm2, and 53% of it is 1.32 mm2.
+That leaves 0.58 mm2 for the planned 31,000 cells, 18.6 um2 a cell. The final outline is set from the utilization measured at RTL
+freeze.
+
+Floorplan
+---------
+
+::
+
+   north: ring_*  scan_*  mbist_*  clk  rst_n   (over the west column)
+  +--------------------------------------------------------------------+
+  | ray  c ray | ring node, reg file,  |      north strip             |
+  | RAM0 o RAM1| BIST controller       |  bank 2 (R0)     bank 3 (R0)  |
+  | R90  l R270|                       |   pins down        pins down  |
+  |      .     |                       |  splat S0..S4, drain, BIST    |-> point_*
+  |------------+                       |  collars, P5, rect output     |-> rect_*
+  |-> depth_*  P0..P4, projector  -------->  pins up          pins up   |
+  |                                    |  bank 0 (MX)     bank 1 (MX)  |
+  |                                    |--------------------+----------|
+  |        south strip                                      | keep-out |
+  +--------------------------------------------------------------------+
+
+Metal1 to Metal4 cannot cross a RAM and Metal5 runs east-west, so no signal
+crosses a RAM north-south. The west column is a corridor that reaches every
+region without crossing a macro. The four banks form a 2x2 array in the east
+whose pin edges face one horizontal channel of about 180 um. The splat engine,
+drain, BIST collars and both east output stages sit in it, and the outputs
+leave from its end. Each bank's read register sits against its own pins. The
+ray RAMs stand rotated in the north-west corner, pins facing each other across
+a vertical interpolator channel. The ring node, register file, BIST controller
+and the north pins sit at the north end of the west column. The depth input,
+converter and projector run west to east into the mouth of the bank channel.
+
+The keep-out is the south-east corner, a fifth of the width by a quarter of
+the height, with no cells, signal wires or grid straps. Its edges show free in
+the LEF.
+
+Utilization is the standard cells of the placed netlist (scan flops in,
+before the clock tree and repair) plus the six RAMs, over the core less the
+keep-out. Sign-off's ``utilisation_pct`` counts the keep-out as core, so it
+reads about 2.5 points lower.
+
+Power
+-----
+
+There is one VDD and one VSS. TopMetal1 straps run north-south and Metal5
+straps east-west, and the block's supply pins are on TopMetal1. Metal5 straps
+cross the RAMs' Metal4 supply pins in a macro grid. Signals use Metal1 to
+Metal5, and TopMetal2 is left to the chip. The grid is sized for 3% static
+drop per rail at the workload's power.

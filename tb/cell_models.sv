@@ -1,0 +1,20 @@
+// Behavioural model of the kit's latch-based clock gate, for the project's own simulations.
+module sg13g2_slgcp_1 (
+    output wire GCLK,
+    input  wire CLK,
+    input  wire GATE,
+    input  wire SCE
+);
+
+    reg enable_latched;
+
+    // Transparent while the clock is low
+    always @(CLK or GATE or SCE) begin
+        if (!CLK) begin
+            enable_latched = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, and again later by a reading of the plan and the
+requirements alone. Each row gives the failing case that was shown, its
+severity, the fix now in the specification, and the test or run that covers
+it. A run named here is a run of the top-level testbench (``+test=NAME``)
+unless said otherwise. "Planned" means the test or run is written down but has
+not been run on the design yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Release tied to the ``eol`` point leaving S4, but points with Z <= 0 or
+       off the grid were dropped before S4. With D = 4 and range 0 on the last
+       pixel of line 4, row 0 is never released and the block stops after
+       2,560 pixels.
+     - serious
+     - Every accepted pixel sends a token through the projector and S0 to S4;
+       a drop clears only the write. Release is by line pointer.
+     - ``workload`` (lines ending in range 0 and in pixels that project off
+       the grid, whole rectified output compared)
+   * - 2
+     - D = 5 leaves one spare slot that must be drained in exactly one line
+       time, but its release comes a pipeline latency after the line ends, so
+       every line waits and throughput drops to 0.9 to 0.97.
+     - serious
+     - D is 0 to 4; writes of 5 to 7 read back as 4.
+     - ``workload`` at D = 4 with a lens displaced by four rows
+       (FIGURE pixels_per_cycle); ``registers`` (saturation)
+   * - 3
+     - The east output was registered at both ends of the die, so the point
+       arrived seven edges after acceptance, and eight with the spare
+       multiplier stage.
+     - serious
+     - P5 is the east-edge register itself, a two-entry skid buffer, and P4
+       feeds the projector. The stall sent west comes from P5's fill state.
+     - ``workload`` (FIGURE point_latency_cycles); ``backpressure``
+   * - 4
+     - The two ends of the ring FIFOs were reset by unrelated resets. A core
+       reset alone with six requests crossed replays four of them, and the
+       answer FIFO hands stale data to the ring as answered.
+     - serious
+     - Both ends of both FIFOs are cleared while either domain is in reset,
+       through a synchronized copy of each reset in the other domain. The ring
+       side pushes nothing while the core is in reset.
+     - ``core_reset`` and ``ring_reset`` (each reset alone with words in both
+       FIFOs, then an access in the first cycle after)
+   * - 5
+     - A ring reset in mid-packet leaves downstream nodes pairing a command
+       with the next packet's command, and on release this node may take a
+       data word as a command.
+     - serious
+     - At least one idle follows every packet. The first valid word after an
+       idle is a command. A packet cut short is passed without effect. After
+       its own reset the node passes nothing until it has seen an idle.
+     - ``ring_reset`` (reset in mid-packet under back-to-back packets)
+   * - 6
+     - The window's row counts broke on a D write in mid-frame, an early
+       ``sof`` and a core reset in mid-frame.
+     - serious
+     - D is copied at each ``sof`` and travels with the tokens; release is by
+       pointer; after a core reset words are dropped until a ``sof``; a short
+       line or a ``sof`` in mid-line fetches the first columns again.
+     - ``d_change``, ``early_sof``, ``markers``, ``core_reset``
+   * - 7
+     - The first floorplan put the RAMs in a wall across the die, leaving
+       about 82 um for 200 nets to cross north-south.
+     - serious
+     - Ray RAMs rotated in the north-west corner facing an interpolator
+       channel; a west corridor about 280 um wide; the ring node, register
+       file and BIST controller at its north end; BIST collars in the bank
+       channel.
+     - first global route (overflow) and its congestion map, planned
+   * - 8
+     - With the wall the macros alone needed 1,275 of 1,280 um of height, so a
+       smaller netlist could ask for an outline that cannot hold them.
+     - serious
+     - The arrangement of row 7 needs about 1,800 um of width, inside the
+       outline that 53% gives.
+     - floorplan check at RTL freeze (macros legal in the derived outline),
+       planned
+   * - 9
+     - The reciprocal floor((2^(W+14) - 1) / Zn) was one short at powers of
+       two, so X = 4, Z = 2048, fx = 256 landed on u' = 160 instead of 161.
+     - minor
+     - R = floor(2^(W+14) / Zn), with Zn = 2^14 held as 2^(W-1) and the
+       shift one less.
+     - model self-test (every power of two and the tie); ``workload`` scenes
+       with Z at powers of two
+   * - 10
+     - BIST could run under traffic: port B took splat writes and clears
+       during the port A pass, and the ray RAMs fed March data into points.
+     - minor
+     - ``mbist_en`` stops input and outputs; every BIST_EN stays high for the
+       run with the idle port's BIST MEN low; BIST is left by ``mbist_en``
+       falling and a core reset.
+     - ``bist`` (started in mid-traffic, must pass); ``bist_inject`` (must
+       fail on the chosen RAM alone)
+   * - 11
+     - Two definitions of utilization, with sign-off's about 2.5 points lower
+       because it counts the keep-out as core.
+     - minor
+     - One definition in the specification, measured by the project's own
+       floorplan check.
+     - floorplan check, seen to fail once on a bad input
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 12
+     - A ``sof`` arriving where line 100 was due: rows 96 to 103 hold splats
+       in slots 0 to 7, and no later token would release them, so the ``sof``
+       pixel waits for ever for slots 0 to 4.
+     - serious
+     - An early ``sof`` sends a close token ahead of it that releases every
+       row up to min(Lmax + D, 239). Those rows are output and cleared, and the
+       last of them ends the old rectified frame.
+     - ``early_sof``
+   * - 13
+     - A point whose read was skipped because its word was in flight found no
+       match when the point ahead lost its compare and wrote nothing, and took
+       whatever the drain had just put in the bank's read register.
+     - serious
+     - S3 keeps the result of each of the last three accesses, written or
+       not, and bypasses from those.
+     - ``workload`` (runs of points on one word, drain active); window unit
+       assertion, planned
+   * - 14
+     - A ring reset's copy in the core domain cleared the FIFO's core side
+       asynchronously, so a register being written (cx) could take a mixture
+       of old and new bits.
+     - serious
+     - Each reset's copy in the other domain asserts and releases through a
+       two-flop synchronizer and clears synchronously. Pointer synchronizers
+       have one stage more than the reset copy.
+     - ``ring_reset`` (registers kept); crossing check of the final netlist,
+       planned
+   * - 15
+     - A grid loaded between frames was not used for the first 32 pixels of
+       the next frame, because columns 0 and 1 had been prefetched during line
+       239.
+     - serious
+     - The first pixel of a line waits until the column registers hold
+       columns 0 and 1 for that line and for the grid as it now stands; a
+       grid write marks the prefetch stale.
+     - ``grid_reload``
+   * - 16
+     - A back-to-back ``sof`` pixel waited for the old frame's release, so its
+       latency was at least 13 cycles, and input stalled at every frame
+       boundary.
+     - serious
+     - D travels with the tokens, so a normal ``sof`` needs only its slots
+       free. Latency is measured across two back-to-back frames.
+     - ``workload`` (two frames back to back, FIGURE point_latency_cycles)

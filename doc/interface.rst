@@ -90,7 +90,10 @@ address  name                 access  reset     content
 =======  ===================  ======  ========  ==============================================
 
 Moving the grid address on means column + 1, and after column 20 column 0 of
-the next row, and after row 15 row 0.
+the next row, and after row 15 row 0. Columns 21 to 31 address no grid entry
+and must not be used. A status event in the cycle of a write-1-to-clear sets
+its bit, and a drop in the cycle of a ``drop_count`` write leaves the count at
+1.
 
 Where requests meet
 -------------------
@@ -123,6 +126,9 @@ BIST and traffic                       traffic stops when the synchronized
 
 Resets alone
 ------------
+
+Each reset must be held low for at least five cycles of ``ring_clk``
+(100 ns), so that the other domain's copy is seen before the domain restarts.
 
 =====================  ===========================================================
 event                  outcome

@@ -137,7 +137,9 @@ A point with Z <= 0 is not projected. For 1 <= Z <= 32767:
    fy, ry and cy. fx, fy, cx and cy are registers in UQ9.7. The sum is exact,
    so u' is rounded to the nearest pixel with ties up.
 
-The point lands on the output grid when 0 <= u' <= 319 and 0 <= v' <= 239.
+u' and v' are held as 12-bit signed values, clamped to [-2048, 2047], which
+keeps every point off the grid that is off it. The point lands on the output
+grid when 0 <= u' <= 319 and 0 <= v' <= 239.
 The projector takes one point per cycle whatever W is, and its latency is a
 fixed number of cycles.
 
@@ -273,7 +275,21 @@ words before the first         accepted and dropped, no point                ``w
 point dropped from the window  see Splat engine, counted in ``drop_count``   ``point_dropped``
 =============================  ============================================  ===============
 
-Status bits are sticky and cleared by writing 1.
+Status bits are sticky and cleared by writing 1. Once a frame has ended,
+every later pixel up to the next ``sof`` sets only ``extra_line``, whatever
+its column or markers.
+
+Configuration changes
+---------------------
+
+fx, fy, cx, cy and ``fill_threshold`` are meant to be written between frames,
+with no pixel in flight. The projector reads fx to cy as each point passes,
+so a write while points are in flight reaches some of them. The drain takes
+``fill_threshold`` at the first entry of each row. The ray grid is likewise
+written between frames: a line in progress may use old or new entries for its
+remaining columns, and the next line start fetches again. The
+``displacement`` register is taken by the next ``sof`` and may be written at
+any time.
 
 Register ring
 -------------

@@ -332,15 +332,16 @@ class GlasseyeModel:
         else:
             self.column += 1
 
-        if eol and u < LAST_COLUMN:
-            self.status |= SHORT_LINE
-        if u > LAST_COLUMN:
-            self.status |= LONG_LINE
-
+        # Lines after line 239 only count as extra lines
         if not self.frame_open:
             self.status |= EXTRA_LINE
             self.points.append((sof, eol, 0))
             return
+
+        if eol and u < LAST_COLUMN:
+            self.status |= SHORT_LINE
+        if u > LAST_COLUMN:
+            self.status |= LONG_LINE
 
         self.last_line = v
         if u <= LAST_COLUMN:

@@ -1,0 +1,39 @@
+# Synthesis runs in gatesyn, the layout stages in laypnr, which takes OpenROAD's Tcl.
+THREADS ?= 8
+
+LAYPNR := laypnr -no_splash -threads $(THREADS) -exit
+
+# SYNTHESIS
+# The run record turns an SDC line that failed, only a warning otherwise,
+# into a failed run.
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/stamps/synth.sha
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@printf '%s\n' $(RTL_FILES) > $(FLOW_DIR)/rtl_files.txt
+	@rm -f $(FLOW_DIR)/reports/synth_run.json
+	@start=$$(date +%s%N); \
+	gatesyn --run-record $(FLOW_DIR)/reports/synth_run.json \
+	    tools/synth.tcl $@ $(FLOW_DIR)/reports $(THREADS) $(FLOW_DIR)/rtl_files.txt \
+	    > $(FLOW_DIR)/logs/synth.log 2>&1 || { grep -E 'ERROR|Warning: \[SDC' $(FLOW_DIR)/logs/synth.log; rm -f $@; exit 1; }; \
+	echo "synth $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(FLOW_DIR)/reports/stage_times.txt
+	@grep 'FLOW-040' $(FLOW_DIR)/logs/synth.log
+
+# LAYOUT STAGES
+# Each stage reads the checkpoint before it and writes an .odb and a DEF.
+define layout_stage
+$(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def &: $(FLOW_DIR)/stamps/$(2).sha
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@start=$$$$(date +%s%N); \
+	$(LAYPNR) -log $(FLOW_DIR)/logs/$(2).log flow/$(3).tcl > /dev/null \
+	    || { tail -5 $(FLOW_DIR)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms" >> $(FLOW_DIR)/reports/stage_times.txt
+	@grep -h 'worst slack' $(FLOW_DIR)/logs/$(2).log || true
+endef
+
+$(eval $(call layout_stage,2_floorplan,floorplan,floorplan))
+$(eval $(call layout_stage,3_scan,scan,scan_replace))
+$(eval $(call layout_stage,4_pdn,pdn,pdn))
+$(eval $(call layout_stage,5_place,place,place_global))
+$(eval $(call layout_stage,6_stitch,stitch,scan_stitch))
+$(eval $(call layout_stage,7_detail,detail,place_detail))
+
+$(FLOW_DIR)/scan_chains.tsv: $(FLOW_DIR)/6_stitch.odb

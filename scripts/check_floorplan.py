@@ -1,0 +1,298 @@
+#!/usr/bin/env python3
+
+import argparse
+import csv
+import os
+import re
+import sys
+from pathlib import Path
+
+RAY_RAM = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+BANK_RAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# DEF names the turns: W is R90, E is R270, FS is MX and N is R0.
+PLANNED_ORIENTATIONS = {
+    "g_ray_ram[0].u_ray_ram.u_macro": "W",
+    "g_ray_ram[1].u_ray_ram.u_macro": "E",
+    "g_bank_ram[0].u_bank_ram.u_macro": "FS",
+    "g_bank_ram[1].u_bank_ram.u_macro": "FS",
+    "g_bank_ram[2].u_bank_ram.u_macro": "N",
+    "g_bank_ram[3].u_bank_ram.u_macro": "N",
+}
+
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+PLANNED_UTILIZATION_PCT = 53.0
+BANK_CHANNEL_UM = 180.0
+CHAINS_ON_CLK = 7
+CHAINS_ON_RING_CLK = 1
+
+
+class Box:
+    def __init__(self, x1, y1, x2, y2):
+        self.x1, self.x2 = min(x1, x2), max(x1, x2)
+        self.y1, self.y2 = min(y1, y2), max(y1, y2)
+
+    def overlaps(self, other):
+        return self.x1 < other.x2 and other.x1 < self.x2 and self.y1 < other.y2 and other.y1 < self.y2
+
+    def covers(self, other):
+        return self.x1 <= other.x1 and self.y1 <= other.y1 and self.x2 >= other.x2 and self.y2 >= other.y2
+
+    def area(self):
+        return (self.x2 - self.x1) * (self.y2 - self.y1)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def statements(body):
+    return [statement.strip() for statement in body.split(";") if statement.strip().startswith("-")]
+
+
+class Design:
+    def __init__(self, path, sizes):
+        text = Path(path).read_text()
+        self.dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [float(value) for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+        self.die = Box(*[value / self.dbu for value in die])
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) (\S+) DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+            site, x, y, orient, count, _, step, _ = match.groups()
+            x, y = float(x) / self.dbu, float(y) / self.dbu
+            self.rows.append(Box(x, y, x + int(count) * float(step) / self.dbu, y + sizes[site][1]))
+        self.core = Box(min(row.x1 for row in self.rows), min(row.y1 for row in self.rows),
+                        max(row.x2 for row in self.rows), max(row.y2 for row in self.rows))
+
+        self.components = {}
+        for statement in statements(section(text, "COMPONENTS")):
+            match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", statement, re.S)
+            if not match:
+                raise ValueError(f"unplaced component: {statement.split()[1]}")
+            name, master, x, y, orient = match.groups()
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            x, y = float(x) / self.dbu, float(y) / self.dbu
+            self.components[plain(name)] = (master, orient, Box(x, y, x + width, y + height))
+
+        self.pins = {}
+        for statement in statements(section(text, "PINS")):
+            if re.search(r"\+ USE (POWER|GROUND)", statement):
+                continue
+            name = plain(statement.split()[1])
+            layer = re.search(r"\+ LAYER (\S+)", statement)
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", statement)
+            if not layer or not place:
+                raise ValueError(f"pin {name} is not placed")
+            self.pins[name] = (layer.group(1), float(place.group(1)) / self.dbu, float(place.group(2)) / self.dbu)
+
+        self.placement_blockages = []
+        self.layer_blockages = {}
+        for statement in statements(section(text, "BLOCKAGES")):
+            box = re.search(r"RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement)
+            box = Box(*[float(value) / self.dbu for value in box.groups()])
+            layer = re.search(r"- LAYER (\S+)", statement)
+            if layer:
+                self.layer_blockages.setdefault(layer.group(1), []).append(box)
+            elif statement.startswith("- PLACEMENT") and "+ SOFT" not in statement and "+ PARTIAL" not in statement:
+                self.placement_blockages.append(box)
+
+        self.connections = {}
+        self.wires = []
+        for statement in statements(section(text, "NETS")):
+            net = plain(statement.split()[1])
+            for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0]):
+                self.connections[(plain(instance), pin)] = net
+            for layer, points in re.findall(r"(?:ROUTED|NEW) (\S+)((?: \( [^)]* \))+)", statement):
+                self.wires.append((net, layer, self.wire_box(points)))
+
+        self.straps = []
+        for statement in statements(section(text, "SPECIALNETS")):
+            for layer, width, points in re.findall(r"(?:ROUTED|NEW) (\S+) (\d+) (?:\+ SHAPE \S+ )?((?: \( [^)]* \))+)", statement):
+                box = self.wire_box(points)
+                half = float(width) / self.dbu / 2
+                if box.x1 == box.x2:
+                    box = Box(box.x1 - half, box.y1, box.x2 + half, box.y2)
+                else:
+                    box = Box(box.x1, box.y1 - half, box.x2, box.y2 + half)
+                self.straps.append((layer, box))
+
+    def wire_box(self, points):
+        xs, ys = [], []
+        for x, y in re.findall(r"\( (\S+) (\S+)", points):
+            if x != "*":
+                xs.append(float(x) / self.dbu)
+            if y != "*":
+                ys.append(float(y) / self.dbu)
+        return Box(min(xs), min(ys), max(xs), max(ys))
+
+
+class Check:
+    def __init__(self):
+        self.misses = []
+
+    def expect(self, condition, message):
+        if not condition:
+            self.misses.append(message)
+        return condition
+
+
+def check_placement(design, sizes, check, limit):
+    core_width = design.core.x2 - design.core.x1
+    core_height = design.core.y2 - design.core.y1
+    keepout = Box(design.core.x2 - core_width / 5, design.core.y1, design.core.x2, design.core.y1 + core_height / 4)
+    print(f"core {core_width:.2f} x {core_height:.2f} um, keep-out {keepout.x2 - keepout.x1:.2f} x {keepout.y2 - keepout.y1:.2f} um")
+
+    # KEEP-OUT
+    check.expect(any(box.covers(keepout) for box in design.placement_blockages),
+                 "no hard placement blockage covers the keep-out")
+    for layer in SIGNAL_LAYERS:
+        check.expect(any(box.covers(keepout) for box in design.layer_blockages.get(layer, [])),
+                     f"no {layer} obstruction covers the keep-out")
+    inside = [name for name, (_, _, box) in design.components.items() if box.overlaps(keepout)]
+    check.expect(not inside, f"{len(inside)} cells lie in the keep-out, such as {inside[:1]}")
+    crossing = [net for net, _, box in design.wires if box.overlaps(keepout)]
+    check.expect(not crossing, f"{len(crossing)} signal wires cross the keep-out, such as {crossing[:1]}")
+    straps = [layer for layer, box in design.straps if box.overlaps(keepout)]
+    check.expect(not straps, f"{len(straps)} supply shapes lie in the keep-out")
+    pins = [name for name, (_, x, y) in design.pins.items() if keepout.x1 < x and y < keepout.y2]
+    check.expect(not pins, f"pins lie at the keep-out: {pins[:3]}")
+
+    # MACROS
+    macros = {name: entry for name, entry in design.components.items() if entry[0] in (RAY_RAM, BANK_RAM)}
+    check.expect(sorted(macros) == sorted(PLANNED_ORIENTATIONS), f"the RAMs are {sorted(macros)}")
+    for name, orient in PLANNED_ORIENTATIONS.items():
+        if name in macros:
+            check.expect(macros[name][1] == orient,
+                         f"{name} has orientation {macros[name][1]}, planned {orient}")
+            check.expect(design.core.covers(macros[name][2]), f"{name} leaves the core")
+    if len(macros) == len(PLANNED_ORIENTATIONS):
+        ray = [macros[f"g_ray_ram[{index}].u_ray_ram.u_macro"][2] for index in range(2)]
+        bank = [macros[f"g_bank_ram[{index}].u_bank_ram.u_macro"][2] for index in range(4)]
+        middle_x = (design.core.x1 + design.core.x2) / 2
+        middle_y = (design.core.y1 + design.core.y2) / 2
+        check.expect(all(box.x2 < middle_x and box.y1 > middle_y - 100 for box in ray),
+                     "the ray RAMs are not in the north-west corner")
+        check.expect(ray[0].x2 < ray[1].x1, "ray RAM 0 is not west of ray RAM 1")
+        check.expect(all(box.x1 > ray[1].x2 for box in bank), "a bank lies west of the ray RAMs")
+        check.expect(bank[2].y1 > bank[0].y2 and bank[3].y1 > bank[1].y2, "banks 2 and 3 are not above banks 0 and 1")
+        check.expect(bank[0].x2 < bank[1].x1 and bank[2].x2 < bank[3].x1, "banks 0 and 2 are not west of banks 1 and 3")
+        channel = bank[2].y1 - bank[0].y2
+        check.expect(abs(channel - BANK_CHANNEL_UM) <= 0.1 * BANK_CHANNEL_UM,
+                     f"the bank channel is {channel:.1f} um, planned {BANK_CHANNEL_UM:.0f}")
+        check.expect(all(not box.overlaps(keepout) for box in bank), "a bank lies in the keep-out")
+
+    # PINS
+    west_column = min(macros[name][2].x1 for name in macros if macros[name][0] == BANK_RAM) if macros else design.core.x2
+    for name, (layer, x, y) in sorted(design.pins.items()):
+        check.expect(layer in SIGNAL_LAYERS, f"pin {name} is on {layer}")
+        if name.startswith("depth_"):
+            check.expect(x <= design.die.x1 + 1, f"pin {name} is not on the west edge")
+        elif name.startswith(("point_", "rect_")):
+            check.expect(x >= design.die.x2 - 1 and y > keepout.y2, f"pin {name} is not on the east edge north of the keep-out")
+        else:
+            check.expect(y >= design.die.y2 - 1 and x < west_column,
+                         f"pin {name} is not on the north edge over the west column")
+
+    # UTILIZATION
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master, _, _ in design.components.values())
+    utilization = 100 * cell_area / (design.core.area() - keepout.area())
+    print(f"utilization {utilization:.1f}% ({cell_area / 1e6:.3f} mm2 of cells and RAMs over "
+          f"{(design.core.area() - keepout.area()) / 1e6:.3f} mm2 of core outside the keep-out)")
+    check.expect(utilization <= limit, f"utilization {utilization:.1f}% is over {limit:.1f}%")
+
+
+def check_chains(design, chains_path, check):
+    chains = {}
+    with open(chains_path, newline="") as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            chains.setdefault(int(row["chain"]), (row["clock"], []))[1].append(row["instance"])
+    clocks = [chains[index][0] for index in sorted(chains)]
+    check.expect(sorted(chains) == list(range(CHAINS_ON_CLK + CHAINS_ON_RING_CLK)), f"chains {sorted(chains)}")
+    check.expect(clocks.count("clk") == CHAINS_ON_CLK and clocks.count("ring_clk") == CHAINS_ON_RING_CLK,
+                 f"chain clocks are {clocks}")
+
+    scan_flops = {name for name, (master, _, _) in design.components.items() if master.startswith("sg13g2_sdf")}
+    chained = [flop for _, flops in chains.values() for flop in flops]
+    check.expect(len(chained) == len(set(chained)), "a flop stands in two chains")
+    check.expect(set(chained) == scan_flops,
+                 f"{len(scan_flops - set(chained))} scan flops are in no chain, {len(set(chained) - scan_flops)} chain entries are no scan flop")
+    unscanned = [name for name, (master, _, _) in design.components.items() if master.startswith("sg13g2_df")]
+    check.expect(not unscanned, f"{len(unscanned)} flops were not replaced, such as {unscanned[:1]}")
+
+    for index, (clock, flops) in sorted(chains.items()):
+        if not flops:
+            check.expect(False, f"chain {index} is empty")
+            continue
+        check.expect("stage1" not in flops[-1], f"chain {index} ends on the synchronizer stage {flops[-1]}")
+        previous = design.connections.get(("PIN", f"scan_in[{index}]"))
+        for flop in flops:
+            check.expect(previous is not None and design.connections.get((flop, "SCD")) == previous,
+                         f"chain {index} is broken before {flop}")
+            previous = design.connections.get((flop, "Q"))
+        check.expect(previous is not None and design.connections.get(("PIN", f"scan_out[{index}]")) == previous,
+                     f"chain {index} does not end on scan_out[{index}]")
+        print(f"chain {index} on {clock}: {len(flops)} flops")
+
+
+def check_settings(flow_dir, check):
+    layers = []
+    for script in sorted(Path(flow_dir).glob("*.tcl")):
+        layers += re.findall(r"set_routing_layers\s+-signal\s+(\S+)-(\S+)", script.read_text())
+    check.expect(bool(layers), "the flow sets no signal layers")
+    for low, high in layers:
+        check.expect(low in SIGNAL_LAYERS and high == SIGNAL_LAYERS[-1],
+                     f"signal layers {low} to {high}, planned up to {SIGNAL_LAYERS[-1]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks a placed DEF, its scan chains and the flow settings against the floorplan.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--flow", required=True)
+    parser.add_argument("--utilization", type=float, default=PLANNED_UTILIZATION_PCT,
+                        help="largest utilization in percent")
+    arguments = parser.parse_args()
+
+    kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
+    sizes = read_lef_sizes([kit / "sg13g2_stdcell/lef/sg13g2_tech.lef",
+                            kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+                            kit / f"sg13g2_sram/lef/{RAY_RAM}.lef",
+                            kit / f"sg13g2_sram/lef/{BANK_RAM}.lef"])
+    design = Design(arguments.def_file, sizes)
+    check = Check()
+    check_placement(design, sizes, check, arguments.utilization)
+    check_chains(design, arguments.chains, check)
+    check_settings(arguments.flow, check)
+
+    for miss in check.misses:
+        print(f"MISS {miss}")
+    print(f"floorplan check: {len(check.misses)} misses")
+    return 1 if check.misses else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"floorplan check could not run: {error!r}")
+        sys.exit(2)

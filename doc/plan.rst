@@ -143,8 +143,10 @@ grid when 0 <= u' <= 319 and 0 <= v' <= 239.
 The projector takes one point per cycle whatever W is, and its latency is a
 fixed number of cycles.
 
-``RECIP_WIDTH`` is 18 as planned and may be set from 16 to 20 after the first
-synthesis. The output streams do not depend on its value except through R.
+``RECIP_WIDTH`` was planned at 18, with 16 to 20 allowed, and is set to 20,
+the width whose first synthesis came nearest the planned 31,000 cells (run
+record "Reciprocal width"). The output streams depend on it only through R,
+and the model and the cases are generated at the same width.
 
 Splat engine
 ------------

@@ -1,6 +1,6 @@
 // Lens-distortion and depth-to-point converter of the iToF depth processor.
 module glasseye_ldc #(
-    parameter int RECIP_WIDTH = 18
+    parameter int RECIP_WIDTH = 20
 ) (
     input  logic        clk,
     input  logic        rst_n,

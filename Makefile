@@ -26,6 +26,7 @@ $(FLOW_DIR)/stamps/%.sha: $$($$*_inputs) FORCE
 FORCE:
 
 include $(wildcard tools/*.mk)
+include $(wildcard ci.mk)
 
 .DEFAULT_GOAL := all
 

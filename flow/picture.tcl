@@ -5,4 +5,4 @@ foreach lef $lef_files {
 }
 read_def $flow_dir/7_detail.def
 
-save_image -resolution 1.5 $flow_dir/placed.png
+save_image -resolution 3 $flow_dir/placed.png

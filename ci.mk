@@ -52,4 +52,5 @@ ci-signoff-early: $(FLOW_DIR)/7_detail.odb
 own-checks: scan-shift xprop check-floorplan-layout
 
 check-floorplan-layout: $(CHECK_DEF) $(CHECK_CHAINS)
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --chains $(CHECK_CHAINS) --flow flow
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --chains $(CHECK_CHAINS) --flow flow \
+	    $(if $(filter %final.def,$(CHECK_DEF)),--routed)

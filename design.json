@@ -72,6 +72,7 @@
       "+test=backpressure +seed=3",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=bank_pressure",
       "+test=registers",
       "+test=markers",
       "+test=early_sof",

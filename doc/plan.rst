@@ -234,7 +234,10 @@ The drain takes released rows in order. For each it reads the row's 160 words
 on port A at the lowest priority, with a lookahead of up to four words so that
 it can read around the splat engine's bank, and sends 320 entries to the
 rectified output in column order, with no gap between rows while
-``rect_ready`` is high.
+``rect_ready`` is high. The one exception is the start of a row after the
+drain has been idle: the splat engine wins port A, and if it holds the bank of
+the row's second word for three cycles or more just then, the row can start
+with a gap. Points of a real lens do not stay on one bank that long.
 
 Hole fill. An entry at column u (1 <= u <= 318) that is invalid is filled when
 the entries at u - 1 and u + 1 are both valid and their Z differ by no more

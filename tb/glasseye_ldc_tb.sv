@@ -32,6 +32,7 @@ module glasseye_ldc_tb;
     localparam int  BIST_MARGIN       = 1500;
     localparam int  HALT_EDGES        = 5;       // mbist_en synchronizer, halt register and output register
     localparam int  LATENCY_LIMIT     = 7;
+    localparam int  RECIP_WIDTH       = 20;
     localparam int  THROUGHPUT_PIXELS = 32000;   // first 100 lines
     localparam int  QUIET_CYCLES      = 6000;
     localparam int  ERROR_LIMIT       = 10;
@@ -188,6 +189,9 @@ module glasseye_ldc_tb;
     logic [49:0] point_held;
     logic        rect_hold;
     logic [17:0] rect_held;
+    logic        rect_in_row;
+    int          backlog_from;              // rectified pixels from here on are all released
+    int          backlog_to;
 
     // SOURCE AND SINK SETTINGS
     int          gap_percent;
@@ -196,6 +200,7 @@ module glasseye_ldc_tb;
     int          rect_ready_percent;
     int          point_stall;
     int          rect_stall;
+    int          eol_rect_stall;
     logic        abort_stimulus;
     logic        stimulus_running;
 
@@ -250,6 +255,7 @@ module glasseye_ldc_tb;
         if (depth_valid && depth_ready === 1'b1) begin
             accepted_words++;
             if (depth_eol) accepted_lines++;
+            if (depth_eol && eol_rect_stall > 0) rect_stall = eol_rect_stall;
             if (measure) begin
                 accept_cycles.push_back(cycle);
                 if (accepted_words == 1) first_accept_cycle = cycle;
@@ -284,6 +290,17 @@ module glasseye_ldc_tb;
                 end
             end
         end
+
+        // Rectified output rate. Once a row has started, the drain owes one pixel on every edge where
+        // rect_ready is high, and between rows too where the bench knows that the next row is released.
+        if (rst_n && !bist_seen && rect_ready === 1'b1 && rect_valid !== 1'b1) begin
+            if (rect_in_row)
+                fail($sformatf("gap in a rectified row after pixel %0d with rect_ready high", rect_taken - 1));
+            else if (check_rect && rect_index > backlog_from && rect_index < backlog_to)
+                fail($sformatf("gap before rectified row %0d, which was already released", rect_index / LINE_PIXELS));
+        end
+        if (!rst_n || bist_seen) rect_in_row = 1'b0;
+        else if (rect_valid === 1'b1 && rect_ready) rect_in_row = !rect_eol;
 
         // Rectified pixels
         if (outputs_silent && rect_valid !== 1'b0) fail("rect_valid high while no rectified pixel may be in flight");
@@ -840,8 +857,46 @@ module glasseye_ldc_tb;
                 expect_model(ADDRESS_FY, "after ring reset");
                 expect_model(ADDRESS_CX, "after ring reset");
                 expect_model(ADDRESS_CY, "after ring reset");
+
+                // The request FIFO's core-side pointer stands elsewhere at each of these resets
+                for (int round = 0; round < 4; round++) ring_reset_round(round);
             end
         join
+    endtask
+
+    // A ring reset with reads of block_id still queued, then a grid_z read. That read must be carried
+    // out exactly once, so the grid address has moved on by one and grid_x holds the next entry.
+    task automatic ring_reset_round(input int round);
+        int          entry;
+        int          probe;
+        logic        answered;
+        logic        lost;
+        logic [15:0] value;
+        logic [47:0] next_entry;
+        entry      = (97 * round + 40) % GRID_ENTRIES;
+        next_entry = grid_words[(entry + 1) % GRID_ENTRIES];
+        write_register(ADDRESS_GRID_ADDRESS, {7'd0, grid_address_of(entry)});
+        u_ring.wait_quiet();
+
+        @(posedge ring_clk);
+        for (int i = 0; i <= round; i++) void'(u_ring.post(1'b0, ADDRESS_BLOCK_ID, 16'($urandom)));
+        repeat (3 * round + 4 + $urandom_range(1)) @(posedge ring_clk);
+        #(RING_HALF_NS / 2.0);
+        ring_rst_n = 1'b0;
+        repeat (6) @(posedge ring_clk);
+        #(RING_HALF_NS / 2.0);
+        ring_rst_n = 1'b1;
+        repeat (3) @(posedge ring_clk);
+
+        probe = u_ring.post(1'b0, ADDRESS_GRID_Z, 16'($urandom));
+        u_ring.wait_request(probe, answered, value, lost);
+        if (!answered) fail($sformatf("grid_z read after ring reset %0d not answered", round));
+        else if (value !== grid_words[entry][47:32])
+            fail($sformatf("grid_z read after ring reset %0d gave %04h, expected %04h", round, value, grid_words[entry][47:32]));
+        expect_register(ADDRESS_GRID_ADDRESS, {7'd0, grid_address_of((entry + 1) % GRID_ENTRIES)},
+                        $sformatf("grid_address after the grid_z read that followed ring reset %0d", round));
+        expect_register(ADDRESS_GRID_X, next_entry[15:0], $sformatf("grid_x after the grid_z read that followed ring reset %0d", round));
+        register_model[ADDRESS_GRID_ADDRESS] = {7'd0, grid_address_of((entry + 1) % GRID_ENTRIES)};
     endtask
 
     function automatic logic [8:0] grid_address_of(input int index);
@@ -940,6 +995,8 @@ module glasseye_ldc_tb;
             write_register(ADDRESS_GRID_Y, written[i][31:16]);
             write_register(ADDRESS_GRID_Z, written[i][47:32]);
             expect_register(ADDRESS_GRID_ADDRESS, {7'd0, grid_address_of((picks[i] + 1) % GRID_ENTRIES)}, "grid_address after a grid_z write");
+            expect_register(ADDRESS_GRID_X, written[i][15:0], "grid_x after a grid_z write");
+            expect_register(ADDRESS_GRID_Y, written[i][31:16], "grid_y after a grid_z write");
         end
         foreach (picks[i]) begin
             write_register(ADDRESS_GRID_ADDRESS, {7'd0, grid_address_of(picks[i])});
@@ -1006,6 +1063,208 @@ module glasseye_ldc_tb;
         for (int i = 0; i < rect_total; i++)
             expected_rect[i] = {2'b00, i % LINE_PIXELS == LINE_PIXELS - 1, i == 0, 16'h0000};
         expected_rect[rect_total] = 20'h80000;
+    endtask
+
+    // POINTS AND PROJECTION OF HAND-MADE STREAMS
+    function automatic logic [15:0] converted(input logic [15:0] range_value, input logic [15:0] component);
+        longint product;
+        product = longint'(range_value) * longint'($signed(component));
+        if (product >= 0) return 16'((product + 32768) >>> 16);
+        return 16'(-((-product + 32768) >>> 16));
+    endfunction
+
+    function automatic int projected(input logic [15:0] focal, input logic [15:0] center, input int value, input int z);
+        int     shift;
+        longint normalized;
+        longint scale;
+        longint ratio;
+        longint target;
+        shift      = 0;
+        normalized = z;
+        while (normalized < (1 << 14)) begin
+            normalized = normalized * 2;
+            shift++;
+        end
+        scale = (longint'(1) << (RECIP_WIDTH + 14)) / normalized;
+        shift = RECIP_WIDTH - 1 - shift;
+        if (scale == (longint'(1) << RECIP_WIDTH)) begin
+            scale = scale / 2;
+            shift--;
+        end
+        ratio = (longint'(value) * scale) >>> shift;
+        if (ratio > (1 << 17) - 1) ratio = (1 << 17) - 1;
+        if (ratio < -(1 << 17)) ratio = -(1 << 17);
+        target = (longint'(focal) * ratio + longint'(center) * (1 << 15) + (1 << 21)) >>> 22;
+        if (target > 2047) target = 2047;
+        if (target < -2048) target = -2048;
+        return int'(target);
+    endfunction
+
+    // BANK PRESSURE STREAM
+    // Every ray is (0, -1/16, 1), so ranges 20 to 38 give X = 0, Y = -1 and Z = 10 to 19. With fy = 256,
+    // cx = 3 and cy = 30 these land on column 3 of ten rows from 4 to 17, all in word 1 of bank 1. Each
+    // line takes the ranges whose rows it may splat, in turn, so that no two points of a group are in
+    // flight together, and pixels come three at a time with two idle cycles between. The splat engine
+    // then holds port A of bank 1 for three edges in every five.
+    localparam int          PRESSURE_LINES  = 24;
+    localparam int          PRESSURE_RANGES = 10;
+    localparam logic [15:0] PRESSURE_FY     = 16'h8000;
+    localparam logic [15:0] PRESSURE_CY     = 16'h0F00;
+    localparam logic [15:0] PRESSURE_CX     = 16'h0180;
+    localparam logic [47:0] PRESSURE_RAY    = 48'h7FFF_F800_0000;
+
+    // A row that starts with its second word's bank held has no lookahead yet to read around it, so
+    // rect_ready is held low for a while after every eol, and a row owes no pixels until it is under way.
+    localparam int          ROW_STALL       = 40;
+
+    logic [15:0] window_model [240][LINE_PIXELS];
+
+    task automatic build_pressure_stream();
+        int          displacement;
+        int          command;
+        int          pixel;
+        int          dropped;
+        int          released;
+        int          last_row;
+        int          lead_count;
+        int          u;
+        int          v [PRESSURE_RANGES];
+        int          usable [$];
+        logic        held [240];
+        logic [15:0] range_value;
+        logic [15:0] point_y [PRESSURE_RANGES];
+        logic [15:0] point_z [PRESSURE_RANGES];
+        logic [15:0] left;
+        logic [15:0] center;
+        logic [15:0] right;
+        logic [15:0] data;
+        for (int i = 0; i < CASE_WORDS; i++) begin
+            stimulus[i]        = STIMULUS_EMPTY;
+            expected_points[i] = POINT_EMPTY;
+            expected_rect[i]   = RECT_EMPTY;
+        end
+        for (int i = 0; i < GRID_ENTRIES; i++) grid_words[i] = PRESSURE_RAY;
+        for (int row = 0; row < 240; row++) begin
+            held[row] = 1'b0;
+            for (int column = 0; column < LINE_PIXELS; column++) window_model[row][column] = 16'h0000;
+        end
+
+        // Points and targets of the ranges
+        displacement = int'(register_model[ADDRESS_DISPLACEMENT]);
+        for (int i = 0; i < PRESSURE_RANGES; i++) begin
+            range_value = 16'(20 + 2 * i);
+            point_y[i]  = converted(range_value, PRESSURE_RAY[31:16]);
+            point_z[i]  = converted(range_value, PRESSURE_RAY[47:32]);
+            v[i]        = projected(PRESSURE_FY, PRESSURE_CY, int'($signed(point_y[i])), int'(point_z[i]));
+            if (v[i] >= 0 && v[i] <= 239) held[v[i]] = 1'b1;
+        end
+        u = projected(register_model[ADDRESS_FX], PRESSURE_CX, 0, int'(point_z[0]));
+
+        // Configuration
+        command = 0;
+        stimulus[command++] = {8'h10, ADDRESS_FY, PRESSURE_FY};
+        stimulus[command++] = {8'h10, ADDRESS_CY, PRESSURE_CY};
+        stimulus[command++] = {8'h10, ADDRESS_CX, PRESSURE_CX};
+
+        // Lines 0 to 23, then the sof of a new frame that closes this one
+        pixel      = 0;
+        dropped    = 0;
+        lead_count = 0;
+        for (int line = 0; line <= PRESSURE_LINES; line++) begin
+            usable.delete();
+            for (int i = 0; i < PRESSURE_RANGES; i++)
+                if (v[i] >= line - displacement && v[i] <= line + displacement) usable.push_back(i);
+            if (usable.size() < 3) begin
+                usable.delete();
+                for (int i = 0; i < PRESSURE_RANGES; i++) usable.push_back(i);
+            end
+            if (line == PRESSURE_LINES) usable = '{PRESSURE_RANGES - 1};
+
+            for (int column = 0; column < LINE_PIXELS; column++) begin
+                int   choice;
+                logic sof;
+                logic eol;
+                choice = usable[column % usable.size()];
+                sof    = column == 0 && (line == 0 || line == PRESSURE_LINES);
+                eol    = column == LINE_PIXELS - 1;
+                stimulus[command++]    = {14'd0, eol, sof, 16'(20 + 2 * choice)};
+                expected_points[pixel] = {2'b00, eol, sof, point_z[choice], point_y[choice], 16'h0000};
+                pixel++;
+
+                // The new frame's sof pixel lands far from line 0 and is dropped as well
+                if (line == PRESSURE_LINES) begin
+                    if (v[choice] > displacement) dropped++;
+                    break;
+                end
+
+                if (v[choice] < line - displacement || v[choice] > line + displacement) dropped++;
+                else if (!window_model[v[choice]][u][15] || window_model[v[choice]][u][14:0] > point_z[choice][14:0])
+                    window_model[v[choice]][u] = {1'b1, point_z[choice][14:0]};
+                if (column % 3 == 2 && !eol) stimulus[command++] = 32'h2000_0002;
+            end
+
+            // The row that this eol releases starts while the next line's first group is in flight.
+            // Where that row holds an entry and the next line keeps bank 1 busy, the pause before the
+            // next line takes the next of five lengths, so one such row meets every phase of the groups.
+            released = line - displacement;
+            if (line < PRESSURE_LINES - 1 && released >= 0 && held[released]) begin
+                int next_usable;
+                next_usable = 0;
+                for (int i = 0; i < PRESSURE_RANGES; i++)
+                    if (v[i] >= line + 1 - displacement && v[i] <= line + 1 + displacement) next_usable++;
+                if (next_usable >= 3) begin
+                    if (lead_count % 5 > 0) stimulus[command++] = 32'h2000_0000 | (lead_count % 5);
+                    lead_count++;
+                end
+            end
+        end
+        stimulus[command] = 32'hF000_0000;
+        points_total = pixel;
+        expected_points[points_total] = 52'h8_0000_0000_0000;
+
+        // Rows up to Lmax + D, with holes filled from the stored neighbours
+        last_row   = PRESSURE_LINES - 1 + displacement;
+        rect_total = 0;
+        for (int row = 0; row <= last_row; row++) begin
+            for (int column = 0; column < LINE_PIXELS; column++) begin
+                center = window_model[row][column];
+                data   = 16'h0000;
+                if (center[15]) begin
+                    data = {1'b0, center[14:0]};
+                end else if (column > 0 && column < LINE_PIXELS - 1) begin
+                    left  = window_model[row][column - 1];
+                    right = window_model[row][column + 1];
+                    if (left[15] && right[15] &&
+                        (left[14:0] > right[14:0] ? left[14:0] - right[14:0] : right[14:0] - left[14:0]) <= register_model[ADDRESS_FILL_THRESHOLD][14:0])
+                        data = {1'b1, left[14:0] < right[14:0] ? left[14:0] : right[14:0]};
+                end
+                expected_rect[rect_total++] = {2'b00, column == LINE_PIXELS - 1, row == 0 && column == 0, data};
+            end
+        end
+        expected_rect[rect_total] = 20'h80000;
+
+        // Rows from Lmax - D + 1 on are released together by the close token
+        released     = PRESSURE_LINES - 1 - displacement;
+        backlog_from = (released + 1) * LINE_PIXELS;
+        backlog_to   = rect_total;
+
+        final_words[0] = 16'h0024;                 // early_sof and point_dropped
+        final_words[1] = 16'(dropped);
+        $display("bank pressure stream: %0d points, %0d dropped, %0d rectified pixels, %0d paced row starts",
+                 points_total, dropped, rect_total, lead_count);
+    endtask
+
+    task automatic test_bank_pressure();
+        watchdog_deadline = 1.0e6;
+        power_on();
+        build_pressure_stream();
+        eol_rect_stall = ROW_STALL;
+        load_grid(1'b0);
+        start_checking();
+        drive_stimulus(0);
+        wait_outputs(points_total, rect_total);
+        check_final("bank pressure");
+        stop_checking();
     endtask
 
     task automatic test_case(input string name);
@@ -1129,12 +1388,16 @@ module glasseye_ldc_tb;
         bist_edges          = 0;
         point_hold          = 1'b0;
         rect_hold           = 1'b0;
+        rect_in_row         = 1'b0;
+        backlog_from        = CASE_WORDS;
+        backlog_to          = 0;
         gap_percent         = 0;
         gap_max             = 1;
         point_ready_percent = 100;
         rect_ready_percent  = 100;
         point_stall         = 0;
         rect_stall          = 0;
+        eol_rect_stall      = 0;
         abort_stimulus      = 1'b0;
         stimulus_running    = 1'b0;
         watchdog_deadline   = 1.0e6;
@@ -1171,18 +1434,19 @@ module glasseye_ldc_tb;
         ring_rst_n = 1'b0;
 
         case (test_name)
-            "workload":     test_workload();
-            "backpressure": test_backpressure();
-            "core_reset":   test_core_reset();
-            "ring_reset":   test_ring_reset();
-            "registers":    test_registers();
-            "markers":      test_case("markers");
-            "early_sof":    test_case("early_sof");
-            "d_change":     test_case("d_change");
-            "grid_reload":  test_case("grid_reload");
-            "bist":         test_bist();
-            "bist_inject":  test_bist_inject();
-            default:        fail($sformatf("unknown test '%s'", test_name));
+            "workload":      test_workload();
+            "backpressure":  test_backpressure();
+            "core_reset":    test_core_reset();
+            "ring_reset":    test_ring_reset();
+            "registers":     test_registers();
+            "markers":       test_case("markers");
+            "early_sof":     test_case("early_sof");
+            "d_change":      test_case("d_change");
+            "grid_reload":   test_case("grid_reload");
+            "bist":          test_bist();
+            "bist_inject":   test_bist_inject();
+            "bank_pressure": test_bank_pressure();
+            default:         fail($sformatf("unknown test '%s'", test_name));
         endcase
 
         u_ring.background_percent = 0;

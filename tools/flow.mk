@@ -37,3 +37,22 @@ $(eval $(call layout_stage,6_stitch,stitch,scan_stitch))
 $(eval $(call layout_stage,7_detail,detail,place_detail))
 
 $(FLOW_DIR)/scan_chains.tsv: $(FLOW_DIR)/6_stitch.odb
+
+$(eval $(call layout_stage,8_cts,cts,cts))
+$(eval $(call layout_stage,9_groute,groute,route_global))
+$(eval $(call layout_stage,10_route,droute,route_detail))
+$(eval $(call layout_stage,final,eco,eco))
+
+# HAND-OFF VIEWS
+# Each timing model is written in a session of its own with only its corner
+# loaded.
+$(VIEWS_DIR)/glasseye_ldc.lef $(VIEWS_DIR)/glasseye_ldc.v $(VIEWS_DIR)/glasseye_ldc.sdc &: $(FLOW_DIR)/stamps/views.sha
+	@mkdir -p $(VIEWS_DIR)
+	@$(LAYPNR) -log $(FLOW_DIR)/logs/views.log flow/views.tcl > /dev/null \
+	    || { tail -5 $(FLOW_DIR)/logs/views.log; exit 1; }
+	@grep -h 'keep-out' $(FLOW_DIR)/logs/views.log
+
+$(VIEWS_DIR)/glasseye_ldc_%.lib: $(FLOW_DIR)/stamps/views.sha $(FLOW_DIR)/model.sdc
+	@mkdir -p $(VIEWS_DIR)
+	@SDC_FILE=$(FLOW_DIR)/model.sdc CORNER=$* $(LAYPNR) -log $(FLOW_DIR)/logs/model_$*.log flow/timing_model.tcl > /dev/null \
+	    || { tail -5 $(FLOW_DIR)/logs/model_$*.log; exit 1; }

@@ -1,8 +1,20 @@
-FLOW_DIR := build/flow
+FLOW_DIR ?= build/flow
+VIEWS_DIR ?= build/views
 SDC_FILE := constraints/glasseye_ldc.sdc
 SDC_MODE ?= func
 
-export FLOW_DIR SDC_FILE SDC_MODE
+export FLOW_DIR VIEWS_DIR SDC_FILE SDC_MODE
+
+# KIT VIEWS FOR THE GDS
+# The LEF views are those that the layout was built on.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RAY_RAM := RM_IHPSG13_1P_256x48_c2_bm_bist
+BANK_RAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(PLATFORM_DIR)/lef/$(RAY_RAM).lef $(KIT_DIR)/sg13g2_sram/lef/$(BANK_RAM).lef
+LAYOUT_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(KIT_DIR)/sg13g2_sram/gds/$(RAY_RAM).gds $(KIT_DIR)/sg13g2_sram/gds/$(BANK_RAM).gds
 
 # RTL FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -16,6 +28,12 @@ pdn_inputs := $(FLOW_DIR)/3_scan.odb flow/common.tcl flow/pdn.tcl
 place_inputs := $(FLOW_DIR)/4_pdn.odb $(SDC_FILE) flow/common.tcl flow/place_global.tcl
 stitch_inputs := $(FLOW_DIR)/5_place.odb $(SDC_FILE) flow/common.tcl flow/scan_stitch.tcl
 detail_inputs := $(FLOW_DIR)/6_stitch.odb $(SDC_FILE) flow/common.tcl flow/place_detail.tcl
+cts_inputs := $(FLOW_DIR)/7_detail.odb $(SDC_FILE) flow/common.tcl flow/cts.tcl
+groute_inputs := $(FLOW_DIR)/8_cts.odb $(SDC_FILE) flow/common.tcl flow/route_global.tcl
+droute_inputs := $(FLOW_DIR)/9_groute.odb $(SDC_FILE) flow/common.tcl flow/route_detail.tcl
+eco_inputs := $(FLOW_DIR)/10_route.odb $(SDC_FILE) flow/common.tcl flow/eco.tcl
+gds_inputs := $(FLOW_DIR)/final.def flow/merge_gds.py
+views_inputs := $(FLOW_DIR)/final.odb $(SDC_FILE) flow/common.tcl flow/views.tcl flow/timing_model.tcl
 
 .SECONDEXPANSION:
 $(FLOW_DIR)/stamps/%.sha: $$($$*_inputs) FORCE
@@ -32,6 +50,7 @@ include $(wildcard ci.mk)
 
 # STAGES
 .PHONY: all synth floorplan scan pdn place stitch detail picture
+.PHONY: cts groute droute eco gds layout views routed-picture congestion-picture signoff
 all: detail picture
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -40,12 +59,84 @@ pdn: $(FLOW_DIR)/4_pdn.odb
 place: $(FLOW_DIR)/5_place.odb
 stitch: $(FLOW_DIR)/6_stitch.odb
 detail: $(FLOW_DIR)/7_detail.odb
+cts: $(FLOW_DIR)/8_cts.odb
+groute: $(FLOW_DIR)/9_groute.odb
+droute: $(FLOW_DIR)/10_route.odb
+eco: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+layout: gds routed-picture
 
-# PICTURE
+# PICTURES
+# OpenROAD draws them from the DEF. The congestion map comes from its own
+# global route of the same placement with the flow's layer adjustments.
 picture: $(FLOW_DIR)/placed.png
+routed-picture: $(FLOW_DIR)/routed.png
+congestion-picture: $(FLOW_DIR)/congestion.png
+
+draw = PICTURE_DEF=$(2) PICTURE=$(1) QT_QPA_PLATFORM=offscreen \
+    openroad -no_splash -threads $(THREADS) -exit $(3) > $(FLOW_DIR)/logs/$(basename $(notdir $(1))).log 2>&1 \
+    || { tail -5 $(FLOW_DIR)/logs/$(basename $(notdir $(1))).log; exit 1; }
+
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/7_detail.odb flow/common.tcl flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl \
-	    > $(FLOW_DIR)/logs/picture.log 2>&1
+	$(call draw,$@,$(FLOW_DIR)/7_detail.def,flow/picture.tcl)
+
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.odb flow/common.tcl flow/picture.tcl
+	$(call draw,$@,$(FLOW_DIR)/final.def,flow/picture.tcl)
+
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/9_groute.odb flow/common.tcl flow/congestion_picture.tcl
+	$(call draw,$@,$(FLOW_DIR)/9_groute.def,flow/congestion_picture.tcl)
+
+# GDS
+# KLayout streams the routed DEF with every cell taken from the kit's GDS.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/gds.sha $(LAYOUT_LEFS) $(LAYOUT_GDS)
+	@start=$$(date +%s%N); \
+	python3 flow/merge_gds.py --def $(FLOW_DIR)/final.def --top glasseye_ldc \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(LAYOUT_GDS)) \
+	    --map $(PLATFORM_DIR)/sg13g2.map --out $@.new > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	    || { grep -v 'No mapping' $(FLOW_DIR)/logs/gds.log | tail -5; rm -f $@.new; exit 1; }; \
+	mv $@.new $@; \
+	echo "gds $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(FLOW_DIR)/reports/stage_times.txt
+	@tail -1 $(FLOW_DIR)/logs/gds.log
+
+# HAND-OFF VIEWS
+# The timing models read the SDC without its driving cell, which would
+# otherwise be counted into every arc of the model.
+VIEWS := glasseye_ldc.gds glasseye_ldc.lef glasseye_ldc.v glasseye_ldc.sdc \
+    glasseye_ldc_slow.lib glasseye_ldc_fast.lib glasseye_ldc_slow.spef glasseye_ldc_fast.spef
+views: $(addprefix $(VIEWS_DIR)/,$(VIEWS))
+
+$(FLOW_DIR)/model.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	test "$$(diff $< $@ | grep -c '^< set_driving_cell')" -ge 1
+
+$(VIEWS_DIR)/glasseye_ldc.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/glasseye_ldc_%.spef: $(FLOW_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.$*.spef $@
+
+# SIGN-OFF
+# The configuration reads the layout from build/flow. After the whole run
+# come the project's own checks on the routed layout. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_OUT := build/signoff/glasseye_ldc
+SIGNOFF_FLAGS ?=
+SIGNOFF_MISSES := $(SIGNOFF_OUT).misses
+OWN_CHECKS := $(shell grep -s -l '^own-checks:' ci.mk)
+
+signoff: layout views
+	@test "$(FLOW_DIR)" = build/flow || { echo "sign-off reads build/flow, not $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(dir $(SIGNOFF_OUT)) && rm -f $(SIGNOFF_MISSES)
+	signoff run signoff/glasseye_ldc.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    || echo "signoff run" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_MISSES)
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory own-checks \
+	    CHECK_LAYOUT=$(FLOW_DIR)/final.odb CHECK_DEF=$(FLOW_DIR)/final.def \
+	    || echo own-checks >> $(SIGNOFF_MISSES),@echo "no own-checks target")
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed: $$(cat $(SIGNOFF_MISSES) | paste -sd,)"; exit 1; fi
 
 # FLOORPLAN CHECK
 .PHONY: check-floorplan check-floorplan-selftest flow-ci

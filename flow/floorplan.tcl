@@ -13,13 +13,20 @@ read_constraints
 # 4,271 sites by 339 rows make a core of 2,050.08 x 1,281.42 um.
 initialize_floorplan -site CoreSite -sites 4271 -rows 339 -core_space 10
 
+# The die is made to start at the origin, where the abstract and the GDS
+# start. Snapped to the rows, it began at (0.08, 1.34), which left the west
+# pins inside the abstract's edge and every track out of step with the
+# sites and rows, since tracks count from the die's corner.
+set block [ord::get_db_block]
+set snapped_die [$block getDieArea]
+$block setDieArea [odb::new_Rect 0 0 [$snapped_die xMax] [$snapped_die yMax]]
+
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -152,6 +159,24 @@ foreach {macro x y orient} $macro_places {
 # HALOS
 # No rows within 10 um of a RAM, so its pins stay reachable.
 cut_rows -halo_width_x 10 -halo_width_y 10
+
+# CHANNEL MOUTHS
+# Global routing overflowed where the RAMs' nets turn out of their channels:
+# in the gap between the bank columns and at the south end of the ray
+# channel. Soft blockages keep global placement off both, and still let
+# repair and legalization put buffers there.
+set west_bank_box [[lindex $banks 0] getBBox]
+set east_bank_box [[lindex $banks 1] getBBox]
+set high_bank_box [[lindex $banks 2] getBBox]
+set bank_gap_blockage [odb::dbBlockage_create $block \
+    [$west_bank_box xMax] [$west_bank_box yMin] [$east_bank_box xMin] [$high_bank_box yMax]]
+$bank_gap_blockage setSoft
+
+set ray_west_box [[lindex $ray_rams 0] getBBox]
+set ray_east_box [[lindex $ray_rams 1] getBBox]
+set ray_mouth_blockage [odb::dbBlockage_create $block \
+    [$ray_west_box xMax] [$ray_west_box yMin] [$ray_east_box xMin] [expr {[$ray_west_box yMin] + [microns 80]}]]
+$ray_mouth_blockage setSoft
 
 # PINS
 # Depth in on the west edge below the ray RAMs, the outputs on the east edge

@@ -3,6 +3,6 @@ source [file dirname [info script]]/common.tcl
 foreach lef $lef_files {
     read_lef $lef
 }
-read_def $flow_dir/7_detail.def
+read_def $::env(PICTURE_DEF)
 
-save_image -resolution 3 $flow_dir/placed.png
+save_image -resolution 3 $::env(PICTURE)

@@ -10,6 +10,24 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # heavily loaded nets, scan_en and the resets among them.
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports passes over inputs under case analysis (mbist_en in func
+# mode), so any input still without a buffer of its own gets one here.
+# Timing repair would take such a buffer out again as driving a constant,
+# so it is marked dont_touch.
+set block [ord::get_db_block]
+foreach port [all_inputs -no_clocks] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set loads [lsort -unique [lmap iterm [$net getITerms] {[$iterm getInst] getName}]]
+    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [$master getName]]} {
+        set name [string map {[ _ ] {}} [get_full_name $port]]
+        set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+            -buffer_name ${name}_port_buffer -net_name ${name}_port]
+        set_dont_touch $buffer
+        puts "buffered input $name"
+    }
+}
 repair_design
 
 # LEGALIZATION

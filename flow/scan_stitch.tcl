@@ -54,17 +54,18 @@ proc serpentine {flops} {
     return [concat [sorted_by [lrange $sorted 0 $half-1] y -decreasing] [sorted_by [lrange $sorted $half end] y]]
 }
 
-# A chain never ends on the first stage of a synchronizer, whose output
-# would then reach a port. Every synchronizer wrapper names that stage
-# stage1.
-proc end_clear_of_first_stage {chain} {
+# A chain never ends on a synchronizer stage ahead of the last, whose
+# output would then reach a port. The wrappers name those stages stage1 and,
+# in the three-stage pointer synchronizers, stage2. The reset synchronizers'
+# stage2 is their last, and is kept off the chain's end all the same.
+proc end_clear_of_synchronizers {chain} {
     for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-        if {![string match *stage1* [[lindex $chain $index] getName]]} {
+        if {![string match *stage\[12\]* [[lindex $chain $index] getName]]} {
             set last [lindex $chain $index]
             return [concat [lreplace $chain $index $index] [list $last]]
         }
     }
-    error "chain holds only first synchronizer stages"
+    error "chain holds only synchronizer stages"
 }
 
 set chains {}
@@ -73,9 +74,9 @@ set core_chains 7
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * [llength $core_sorted] / $core_chains}]
     set last [expr {($chain + 1) * [llength $core_sorted] / $core_chains - 1}]
-    lappend chains clk [end_clear_of_first_stage [serpentine [lrange $core_sorted $first $last]]]
+    lappend chains clk [end_clear_of_synchronizers [serpentine [lrange $core_sorted $first $last]]]
 }
-lappend chains ring_clk [end_clear_of_first_stage [serpentine $ring_flops]]
+lappend chains ring_clk [end_clear_of_synchronizers [serpentine $ring_flops]]
 
 # STITCH
 proc output_net {inst} {

@@ -40,3 +40,63 @@ figure.
      - --
      - 551,906
      - Placement of the trial netlist
+   * - clock trees with a 160 um buffer distance
+     - 1258388
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - First routed layout
+   * - global route at 0.65 on Metal2 and 0.5 on Metal3
+     - 1258388
+     - global route
+     - +0.776
+     - 0
+     - -0.040
+     - 119
+     - --
+     - --
+     - First routed layout
+   * - routed, chain 1 ending on a pointer synchronizer
+     - 1258388
+     - ECO round
+     - +0.588
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - --
+     - First routed layout
+   * - first routed layout, die at (0.08, 1.34) um
+     - 1258388
+     - sign-off (PASS)
+     - +0.755
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 582,430
+     - First routed layout
+   * - die at the origin, no channel blockages
+     - ca4ee18
+     - global route (stopped)
+     - +0.748
+     - 0
+     - +0.100
+     - 2
+     - --
+     - --
+     - First routed layout
+   * - die at the origin, soft blockages at the channel mouths
+     - ca4ee18
+     - sign-off (PASS)
+     - +0.719
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 574,426
+     - First routed layout

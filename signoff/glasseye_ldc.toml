@@ -1,5 +1,6 @@
 include = "signoff/glasseye_ldc.limits.toml"
 design = "design.json"
+patience = 2                           # a 2.6 mm2 core with six RAMs
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -31,3 +32,46 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL ties scan_out low"
+
+# CROSSINGS
+# clk and ring_clk are asynchronous. Each reset asserts asynchronously and
+# releases through its own two-flop synchronizer, which scan_mode bypasses.
+# mbist_en has no entry: case analysis holds it in every mode that is
+# searched, so no crossing starts there.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside resets, released through u_core_reset and u_ring_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_ring_reset.stage2"]
+modes = ["func"]
+reason = "each domain's synchronized reset reaches the other through a two-flop reset copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "u_core_reset.stage2", "u_ring_reset.stage2"]
+modes = ["mbist"]
+reason = "BIST runs with scan_mode low, so the resets and their copies pass their synchronizers as in func"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["scan_shift"]
+reason = "scan_mode takes the raw resets past their synchronizers, and the tester holds them high while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_request_fifo.write_gray", "u_ring_node.u_request_fifo.read_gray",
+        "u_ring_node.u_answer_fifo.write_gray", "u_ring_node.u_answer_fifo.read_gray"]
+stages = 3
+reason = "Gray-coded FIFO pointers, each into a three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_request_fifo.storage", "u_ring_node.u_request_fifo.written",
+        "u_ring_node.u_answer_fifo.storage", "u_ring_node.u_answer_fifo.written"]
+reason = "FIFO words, held in the write domain and read only once the synchronized write pointer shows them"
+

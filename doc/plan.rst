@@ -454,7 +454,14 @@ the limit. The spare cycle is left for the multipliers if placement asks.
 Outline. The six RAMs take 2 x 70,850 um2 (ray) and 4 x 150,650 um2 (banks),
 744,000 um2 in all. A core of 2,050 x 1,280 um less the keep-out (a fifth of
 the width by a quarter of the height) is 2.49 mm2, and 53% of it is 1.32 mm2.
-That leaves 0.58 mm2 for the planned 31,000 cells, 18.6 um2 a cell. The final outline is set from the utilization measured at RTL
+That leaves 0.58 mm2 for the planned 31,000 cells, 18.6 um2 a cell.
+
+At RTL freeze the placed netlist (scan flops in, before the clock tree and
+repair) held 1.286 mm2 of cells and RAMs. For 53% the core less the keep-out
+must be 2.43 mm2, so the core is 2,019.36 x 1,266.30 um (4,207 sites by 335
+rows, 1.59:1) and the keep-out 403.87 x 316.57 um. The floorplan check
+measures 52.9% on that outline. With a 10 um margin the die is
+2,039.36 x 1,286.30 um, 2,623,200 um2. The final outline is set from the utilization measured at RTL
 freeze.
 
 Floorplan

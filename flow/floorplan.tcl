@@ -10,8 +10,9 @@ link_design glasseye_ldc
 read_constraints
 
 # OUTLINE
-# 4,271 sites by 339 rows make a core of 2,050.08 x 1,281.42 um.
-initialize_floorplan -site CoreSite -sites 4271 -rows 339 -core_space 10
+# 4,207 sites by 335 rows make a core of 2,019.36 x 1,266.30 um, the outline
+# that gives 53% utilization for the netlist frozen at RTL freeze.
+initialize_floorplan -site CoreSite -sites 4207 -rows 335 -core_space 10
 
 # The die is made to start at the origin, where the abstract and the GDS
 # start. Snapped to the rows, it began at (0.08, 1.34), which left the west

@@ -6,8 +6,8 @@ requirements and the plan, and again later by a reading of the plan and the
 requirements alone. Each row gives the failing case that was shown, its
 severity, the fix now in the specification, and the test or run that covers
 it. A run named here is a run of the top-level testbench (``+test=NAME``)
-unless said otherwise. "Planned" means the test or run is written down but has
-not been run on the design yet.
+unless said otherwise. Every run named here has been run on the frozen RTL
+and passes.
 
 First review
 ------------
@@ -82,15 +82,16 @@ First review
        channel; a west corridor about 280 um wide; the ring node, register
        file and BIST controller at its north end; BIST collars in the bank
        channel.
-     - first global route (overflow) and its congestion map, planned
+     - first global route, no overflow (run record "First routed layout",
+       which also shows the congestion map)
    * - 8
      - With the wall the macros alone needed 1,275 of 1,280 um of height, so a
        smaller netlist could ask for an outline that cannot hold them.
      - serious
      - The arrangement of row 7 needs about 1,800 um of width, inside the
        outline that 53% gives.
-     - floorplan check at RTL freeze (macros legal in the derived outline),
-       planned
+     - floorplan check at RTL freeze: the macros are legal in the outline
+       derived from 53% (2,019 x 1,266 um core), and sign-off's macros check
    * - 9
      - The reciprocal floor((2^(W+14) - 1) / Zn) was one short at powers of
        two, so X = 4, Z = 2048, fx = 256 landed on u' = 160 instead of 161.
@@ -144,8 +145,9 @@ Second review
      - serious
      - S3 keeps the result of each of the last three accesses, written or
        not, and bypasses from those.
-     - ``workload`` (runs of points on one word, drain active); window unit
-       assertion, planned
+     - ``workload`` (the case occurs 298 times there, and a splat engine that
+       takes the read register instead fails 9 of 12 runs; run record
+       "Mutants and coverage")
    * - 14
      - A ring reset's copy in the core domain cleared the FIFO's core side
        asynchronously, so a register being written (cx) could take a mixture
@@ -154,8 +156,8 @@ Second review
      - Each reset's copy in the other domain asserts and releases through a
        two-flop synchronizer and clears synchronously. Pointer synchronizers
        have one stage more than the reset copy.
-     - ``ring_reset`` (registers kept); crossing check of the final netlist,
-       planned
+     - ``ring_reset`` (registers kept, no request replayed); sign-off's
+       crossings check on the final netlist
    * - 15
      - A grid loaded between frames was not used for the first 32 pixels of
        the next frame, because columns 0 and 1 had been prefetched during line

@@ -460,8 +460,8 @@ At RTL freeze the placed netlist (scan flops in, before the clock tree and
 repair) held 1.286 mm2 of cells and RAMs. For 53% the core less the keep-out
 must be 2.43 mm2, so the core is 2,019.36 x 1,266.30 um (4,207 sites by 335
 rows, 1.59:1) and the keep-out 403.87 x 316.57 um. The floorplan check
-measures 52.9% on that outline. With a 10 um margin the die is
-2,039.36 x 1,286.30 um, 2,623,200 um2.
+measures 52.9% on that outline. With a 10 um margin, and the die moved to
+the origin, the die is 2,039.44 x 1,287.64 um, 2,626,065 um2.
 
 Floorplan
 ---------

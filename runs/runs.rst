@@ -100,3 +100,13 @@ figure.
      - 0
      - 574,426
      - First routed layout
+   * - RTL freeze, outline from 53%
+     - 8945b1a
+     - sign-off (PASS)
+     - +0.738
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 576,322
+     - Sign-off at RTL freeze

@@ -37,6 +37,9 @@ paths will move once the clock tree gives the RAMs their clock latency.
    0.678     41  u_reciprocal.g_stage[3].g_remainder.remainder_q[15]/Q  g_stage[4].g_remainder.remainder_q[13]/D
    0.826      2  g_bank_ram[1].u_bank_ram.u_macro/A_DOUT[16]            g_bank_comparator[1].u_comparator.captured_data[16]/D
 
+.. image:: ../doc/images/placed.png
+   :width: 600
+
 No RTL change is needed for placement: the goal of worst slack no worse than
 -0.435 ns is met with room. ``signoff run --early`` on the 18-bit placed DEF
 ended SIGNOFF PARTIAL with lock, sdc (33 of 33), constrained (26 of 26) and

@@ -21,6 +21,9 @@ The project's own checks passed on the final layout: the floorplan check on
 the stitched placement (52.9%, no miss) and on the final DEF, the scan shift
 through all eight chains of the final netlist, and the four-state run.
 
+.. image:: ../doc/images/routed.png
+   :width: 600
+
 Outline
 -------
 

@@ -28,7 +28,7 @@ check_poppy = poppy sim +define+FUNCTIONAL --timescale 1ns/1ps \
 # A run passes on exit 0 with BENCH PASS printed.
 check_bench_passed = test $$status -eq 0 && grep -qx 'BENCH PASS' $(1)
 
-.PHONY: eqcheck eqcheck-selftest scan-shift scan-shift-selftest xprop xprop-selftest
+.PHONY: equivalence equivalence-selftest scan-shift scan-shift-selftest xprop xprop-selftest
 
 # NETLISTS FROM THE LAYOUT
 $(CHECK_DIR)/netlist/%.v: $(FLOW_DIR)/%.odb
@@ -86,10 +86,10 @@ eq_run = sed -e 's|@CANDIDATE@|$(1).v|' -e 's|@NAME@|$(1)|' -e 's|@THREADS@|$(CH
 
 eq_inputs_all := $(eq_inputs)/ref.v $(eq_inputs)/stages/hints.lec tools/eqcheck/job.yaml
 
-eqcheck: $(eq_inputs)/$(check_layout_name).v $(eq_inputs_all)
+equivalence: $(eq_inputs)/$(check_layout_name).v $(eq_inputs_all)
 	@$(call eq_run,$(check_layout_name)); test $$status -eq 0
 
-eqcheck-selftest: $(eq_inputs)/$(check_layout_name)_gate_changed.v $(eq_inputs_all)
+equivalence-selftest: $(eq_inputs)/$(check_layout_name)_gate_changed.v $(eq_inputs_all)
 	@$(call eq_run,$(check_layout_name)_gate_changed); test $$status -eq 1
 	@gate=$$(diff $(eq_inputs)/$(check_layout_name).v $< | sed -n 's/^> *sg13g2_nor2_1 \([^ ]*\) .*/\1/p'); \
 	grep -F "suspect: $$gate (sg13g2_nor2_1)" $(eq_dir)/$(check_layout_name)_gate_changed.out

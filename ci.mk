@@ -4,9 +4,9 @@ CI_THREADS ?= 4
 CI_TIMEOUT ?= 1800
 CHECK_DEF  ?= $(FLOW_DIR)/6_stitch.def
 
-CI_STEPS := ci-model ci-cases ci-signoff flow-ci eqcheck ci-signoff-early \
+CI_STEPS := ci-model ci-cases ci-signoff flow-ci equivalence ci-signoff-early \
             check-floorplan check-floorplan-selftest scan-shift xprop \
-            eqcheck-selftest scan-shift-selftest xprop-selftest
+            equivalence-selftest scan-shift-selftest xprop-selftest
 
 .PHONY: ci own-checks ci-model ci-cases ci-signoff ci-signoff-early check-floorplan-layout
 

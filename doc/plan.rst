@@ -504,8 +504,14 @@ reads about 2.5 points lower.
 Power
 -----
 
-There is one VDD and one VSS. TopMetal1 straps run north-south and Metal5
-straps east-west, and the block's supply pins are on TopMetal1. Metal5 straps
-cross the RAMs' Metal4 supply pins in a macro grid. Signals use Metal1 to
-Metal5, and TopMetal2 is left to the chip. The grid is sized for 3% static
-drop per rail at the workload's power.
+There is one VDD and one VSS. TopMetal1 straps, 4 um wide at a 75.6 um
+pitch, run north-south and carry the block's supply pins. The Metal1 rails
+rise to them through via stacks. Over each bank, Metal5 straps (2.2 um at
+20.16 um) cross the bank's Metal4 supply pins in a macro grid and reach the
+TopMetal1 straps. The ray RAMs stand turned, so their Metal4 pins run
+east-west and the TopMetal1 straps cross them directly. Metal5 straps were
+planned over the whole core too, but they sat in the way of the rails' via
+stacks, so the core takes its supply from TopMetal1 alone. Signals use Metal1
+to Metal5, and TopMetal2 is left to the chip. The grid is sized for 3% static
+drop per rail at the workload's power; sign-off measures 0.05% with every
+TopMetal1 pin fed.

@@ -315,8 +315,9 @@ bits     command word
 =======  ==========================================================
 
 This node's number is 6'h0C. The node takes the first valid word after an idle
-as a command and the next word as its data. A packet cut short by an idle, or
-any further valid words before the next idle, are passed on without effect.
+as a command and the next word as its data. A packet cut short by an idle is
+passed on without effect. Further valid words after the data word pass on
+unchanged, and the packet itself is still carried out.
 After its own reset the node outputs idles and ignores its input until it has
 seen an idle input word.
 
@@ -331,7 +332,8 @@ domain:
 - read: the data word is replaced by the register's value; the answered bit is
   set.
 
-The answered bit is set only for an access that was carried out. While the
+The answered bit is set only for an access that was carried out, and a bit
+that arrives set is passed on set. While the
 core is in reset, the ring side pushes nothing and passes its own packets on
 as received.
 
@@ -388,7 +390,8 @@ BIST_EN pin of every port stays high for the whole run, and the port not under
 test keeps its BIST MEN low, so no splat, drain or grid access reaches a RAM.
 Every MEN is held low for one cycle on each side of a BIST_EN change, as the
 RAM datasheet requires. ``mbist_done`` rises when the run ends and
-``mbist_fail`` shows the OR of the fail bits. BIST is left by ``mbist_en``
+``mbist_fail`` shows the OR of the fail bits, during the run too. Every
+BIST_EN stays high after the run until the core reset. BIST is left by ``mbist_en``
 falling and then a core reset, after which the grid must be loaded again. A
 core reset during a run abandons it.
 

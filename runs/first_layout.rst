@@ -109,9 +109,13 @@ the floorplan now puts soft blockages over the bank gap and over the south
 80 um of the ray channel. Global placement leaves both free, and repair
 still places buffers there. Overflow then ended at 0 with 0.3 on Metal2 and
 Metal3. The heavier cuts of the notes are there to speed up detailed
-routing, which takes a minute here. The map (``build/flow/congestion.png``)
-is drawn from OpenROAD's own global route of the same placement and shows
-the bank channel and the ray channel as the busiest places.
+routing, which takes a minute here. The map below is drawn from OpenROAD's
+own global route of the same placement (``make congestion-picture``, here on
+the frozen netlist's 53% outline) and shows the bank channel and the ray
+channel as the busiest places.
+
+.. image:: ../doc/images/congestion.png
+   :width: 600
 
 The router goes on past overflow that leaves free tracks, so
 ``route_global.tcl`` stops on any edge in a fresh congestion report. That

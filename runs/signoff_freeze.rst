@@ -54,6 +54,21 @@ partial products (+0.738 ns). The worst hold path ends on bank 2's port B
 address pins (+0.033 ns at the fast corner), where the RAMs' hold times take
 most of the margin.
 
+Release run
+-----------
+
+We then ran the release bars on the same tree (``signoff run --release``,
+commit d2242c3; only documents changed since 8945b1a, and during the run). It rebuilt nothing,
+compared the figures with ``runs/signoff.csv`` and ended:
+
+::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS glasseye_ldc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A release leaves the kit's extra DRC rules out at this size; the run above
+had them on and passed.
+
 Not checked, or weak
 --------------------
 

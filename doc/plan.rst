@@ -148,6 +148,10 @@ the width whose first synthesis came nearest the planned 31,000 cells (run
 record "Reciprocal width"). The output streams depend on it only through R,
 and the model and the cases are generated at the same width.
 
+The size estimate is corrected from that synthesis. The whole RTL gave
+26,798 cells at 16 bits, 27,367 at 18 and 28,096 at 20, so at 20 the block
+is about 28,100 cells, and sign-off's cell limit is twice that, 56,200.
+
 Splat engine
 ------------
 
@@ -457,7 +461,7 @@ the limit. The spare cycle is left for the multipliers if placement asks.
 Outline. The six RAMs take 2 x 70,850 um2 (ray) and 4 x 150,650 um2 (banks),
 744,000 um2 in all. A core of 2,050 x 1,280 um less the keep-out (a fifth of
 the width by a quarter of the height) is 2.49 mm2, and 53% of it is 1.32 mm2.
-That leaves 0.58 mm2 for the planned 31,000 cells, 18.6 um2 a cell.
+That left 0.58 mm2 for the first estimate of 31,000 cells, 18.6 um2 a cell.
 
 At RTL freeze the placed netlist (scan flops in, before the clock tree and
 repair) held 1.286 mm2 of cells and RAMs. For 53% the core less the keep-out

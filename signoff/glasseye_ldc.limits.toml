@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                          # ceiling: twice the planned 31,000
+cells = 56200                          # twice the corrected estimate of 28,100
 
 [limits]
 ir_drop_pct = 3                        # static drop per rail
@@ -80,3 +80,7 @@ min = 1.0
 [[goal]]
 figure = "bench_point_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 2630000                          # outline from 53% utilization at RTL freeze

@@ -14,14 +14,32 @@ set_voltage_domain -name Core -power VDD -ground VSS
 
 # CORE GRID
 # Rails on Metal1 rise to TopMetal1 straps running north-south, which carry
-# the block's supply pins. Metal5 carries supply only over the banks, since
-# straps of it over the core sit in the way of the rails' via stacks, which
-# the grid builder then fails to repair. The keep-out's obstructions, on
-# TopMetal1 too, keep every strap out of it.
+# the block's supply pins. Each via stack is two cuts wide, which carries a
+# rail's few microamps and blocks two vertical tracks on Metal2 and Metal4
+# where the strap's full width would block nine.
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+
+# METAL5 MESH
+# Metal5 straps run east-west over the whole core, each centred on a rail of
+# its own net, so that the rails' via stacks pass through them, and join the
+# TopMetal1 straps at every crossing. They stand in a grid of their own
+# because the grid builder repairs a rail towards the next layer up in its
+# grid, and a Metal5 strap runs along the rails, never across them.
+# A strap is as narrow as one row of TopMetal1 vias allows and blocks three
+# Metal5 tracks. One strap of each net every eight rows so takes 6 of the 72
+# tracks, which the bank channel, where Metal5 carries the wires east-west,
+# can spare.
+set row_height 3.78
+set mesh_width 0.62
+set mesh_pitch [expr {8 * $row_height}]
+set mesh_spacing [expr {3 * $row_height - $mesh_width}]
+define_pdn_grid -name mesh -voltage_domains Core -starts_with POWER
+add_pdn_stripe -grid mesh -layer Metal5 -width $mesh_width -pitch $mesh_pitch \
+    -offset $row_height -spacing $mesh_spacing
+add_pdn_connect -grid mesh -layers {Metal5 TopMetal1}
 
 # RAM GRIDS
 # The banks' supply pins run north-south on Metal4, so Metal5 straps cross

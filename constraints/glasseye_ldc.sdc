@@ -67,6 +67,8 @@ switch $mode {
     scan_shift {
         set_case_analysis 1 [get_ports scan_en]
         set_case_analysis 1 [get_ports scan_mode]
+        set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+        set_case_analysis 0 [get_ports mbist_en]
     }
 }
 
@@ -142,12 +144,16 @@ if {!$hold_scan_controls} {
 }
 
 # ASYNCHRONOUS INPUTS
-# The resets and mbist_en are taken only by synchronizers. Their delay is
-# bounded by one core period and they carry no hold check.
+# Outside scan the resets are taken only by their synchronizers. Their delay
+# is bounded by one core period and they carry no hold check. In shift
+# scan_mode hands the raw resets to every flop, and the tester holds them
+# released, as it holds mbist_en low, so case analysis replaces the bound.
 set crossing_bound 8.70
-set asynchronous_inputs [get_ports {rst_n ring_rst_n mbist_en}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $asynchronous_inputs
-set_false_path -hold -from $asynchronous_inputs
+if {!$shift} {
+    set asynchronous_inputs [get_ports {rst_n ring_rst_n}]
+    set_max_delay $crossing_bound -ignore_clock_latency -from $asynchronous_inputs
+    set_false_path -hold -from $asynchronous_inputs
+}
 
 # CLK AND RING_CLK CROSSINGS
 # Only the reset copies and the two ring FIFOs cross. Each crossing is

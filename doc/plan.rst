@@ -512,13 +512,43 @@ Power
 -----
 
 There is one VDD and one VSS. TopMetal1 straps, 4 um wide at a 75.6 um
-pitch, run north-south and carry the block's supply pins. The Metal1 rails
-rise to them through via stacks. Over each bank, Metal5 straps (2.2 um at
-20.16 um) cross the bank's Metal4 supply pins in a macro grid and reach the
-TopMetal1 straps. The ray RAMs stand turned, so their Metal4 pins run
-east-west and the TopMetal1 straps cross them directly. Metal5 straps were
-planned over the whole core too, but they sat in the way of the rails' via
-stacks, so the core takes its supply from TopMetal1 alone. Signals use Metal1
-to Metal5, and TopMetal2 is left to the chip. The grid is sized for 3% static
-drop per rail at the workload's power; sign-off measures 0.05% with every
-TopMetal1 pin fed.
+pitch, run north-south and carry the block's supply pins. Metal5 straps run
+east-west over the whole core, standard-cell rows and channels included, and
+join the TopMetal1 straps at every crossing. The Metal1 rails rise to the
+TopMetal1 straps through via stacks two cuts wide, and each Metal5 strap is
+centred on a rail of its own net, so the stacks on that rail pass through
+it. Over each bank, Metal5 straps (2.2 um at 20.16 um) cross the bank's
+Metal4 supply pins in a macro grid and reach the TopMetal1 straps. The ray
+RAMs stand turned, so their Metal4 pins run east-west and the TopMetal1
+straps cross them directly. Nothing of the grid enters the keep-out.
+Signals use Metal1 to Metal5, and TopMetal2 is left to the chip.
+
+The grid is sized for 3% static drop per rail (36 mV at 1.2 V) at the
+workload's power, about 36 mW or 30 mA. Spread over the 2.56 mm2 core that
+is 12 nA per um2. A Metal5 strap of one net serves a band one pitch high and
+is fed by that net's TopMetal1 straps every 75.6 um, so with a 30.24 um pitch
+a strap segment carries at most 14 uA at each end. Metal5 has 0.103 ohm per
+square and a DC limit of 2 mA per um of width, so even a 0.62 um strap
+drops well under 0.1 mV along a segment and runs at 1% of its current
+limit. The current therefore sets no width. The width is the narrowest that
+takes a row of TopMetal1 vias (a 0.42 um cut with 0.10 um of Metal5 round
+it), 0.62 um.
+
+The pitch is set by the bank channel, where Metal5 carries most of the
+east-west wiring. On the routed layout at RTL freeze, signal wires filled
+40% of the channel's Metal5 tracks, 49% in the busiest 100 um of its length,
+and global routing keeps 15% of each Metal5 gcell in reserve. A 0.62 um
+strap centred on a track blocks that track and one on each side. One strap
+of each net every eight rows (30.24 um, 72 tracks) takes 6 tracks, or 8%,
+which leaves the busiest part of the channel about a quarter of its tracks
+free. The pitch is an even number of rows, so that every strap falls on a
+rail of its own net, with the VSS strap three rows above the VDD strap. The
+rails lie on Metal5
+tracks, since both the first rail (11.34 um) and the row height (3.78 um)
+are multiples of the 0.42 um track pitch. 1.6 um straps at the same pitch
+(five tracks each, 14%) overflowed global routing by one track at the bank
+gap (run record "Metal5 mesh over the core").
+
+Via stacks two cuts wide carry a rail's few microamps between TopMetal1
+straps and block two vertical tracks on Metal2 and Metal4 each, where stacks
+as wide as the strap would block nine.

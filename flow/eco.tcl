@@ -29,16 +29,17 @@ proc net_layout {net} {
 
 # ROUTED LAYOUT
 # A round runs only where the routed layout misses: negative setup slack,
-# hold slack under 20 ps at either corner, or a marker of the router's
-# checker. The scan controls are free, as the flow repairs them. The flow's
-# hold slack has read up to 5 ps better than sign-off's, so 20 ps keeps
-# that and more in hand.
+# hold slack under the round's own hold margin of 50 ps at either corner, or
+# a marker of the router's checker. The scan controls are free, as the flow
+# repairs them. Extraction takes most of the placement-time margin from the
+# short paths into the RAMs, so these are the ends that the round repairs.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set markers [routing_markers $flow_dir/reports/eco_start_drc.rpt]
 puts [format "routed layout: worst setup slack %.3f, worst hold slack %.3f, %d router markers" $setup $hold $markers]
 
-if {$setup < 0 || $hold < 0.02 || $markers > 0} {
+set hold_margin 0.05
+if {$setup < 0 || $hold < $hold_margin || $markers > 0} {
     # ECO ROUND
     foreach net [$block getNets] {
         if {![$net isSpecial]} {
@@ -50,7 +51,7 @@ if {$setup < 0 || $hold < 0.02 || $markers > 0} {
     set_routing_capacity
     global_route -start_incremental
     repair_timing -setup
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     check_placement
 

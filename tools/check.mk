@@ -156,3 +156,47 @@ xprop-selftest: $(RTL_FILES) tb/xprop_tb.sv tb/cell_models.sv
 	@$(call xprop_run,$(patsubst rtl/point_output.sv,$(xprop_dir)/unreset/point_output.sv,$(RTL_FILES)),$(xprop_dir)/unreset.log); \
 	test $$status -eq 1
 	grep -q 'point_valid is x' $(xprop_dir)/unreset.log
+
+# EXCEPTION ENDPOINTS
+# The router's timer lists, in each sign-off mode, the endpoints that every
+# path exception of the SDC covers on the routed layout, and the script
+# checks them against the reason of the exception.
+.PHONY: exceptions exceptions-selftest
+
+exceptions_dir := $(FLOW_DIR)/reports/exceptions
+exception_modes := func mbist scan_shift
+
+# CHECK_LAYOUT defaults to the placed layout for the checks above, so this
+# check takes final.odb unless CHECK_LAYOUT is given.
+exceptions_layout := $(if $(filter file,$(origin CHECK_LAYOUT)),$(FLOW_DIR)/final.odb,$(CHECK_LAYOUT))
+exceptions_spef := $(basename $(exceptions_layout)).slow.spef
+
+exceptions_run = mkdir -p $(2); \
+    for mode in $(exception_modes); do \
+        SIGNOFF_MODE=$$mode SDC_FILE=$(1) EXCEPTIONS_TABLE=$(2)/$$mode.tsv \
+        EXCEPTIONS_LAYOUT=$(exceptions_layout) EXCEPTIONS_SPEF=$(exceptions_spef) \
+        laypnr -no_splash -threads $(CHECK_THREADS) -exit scripts/exception_endpoints.tcl > $(2)/$$mode.log 2>&1 \
+            || { tail -n 5 $(2)/$$mode.log; exit 1; }; \
+    done; \
+    python3 scripts/exception_endpoints.py $(2) > $(2)/accounting.txt; status=$$?; \
+    sed -n '1,/^$$/p' $(2)/accounting.txt; grep -E '^(MISS|FAIL)' $(2)/accounting.txt | head -n 20; \
+    tail -n 1 $(2)/accounting.txt
+
+exceptions:
+	@test -f $(exceptions_layout) && test -f $(exceptions_spef) \
+	    || { echo "no routed layout $(exceptions_layout) with parasitics $(exceptions_spef)"; exit 1; }
+	@$(call exceptions_run,$(SDC_FILE),$(exceptions_dir)); test $$status -eq 0
+
+# The asynchronous-input exception widened to every path from the resets
+# must fail in func, on the reset bypass gates that case analysis stops,
+# and for that exception alone.
+exceptions_wrong_sdc := $(exceptions_dir)/selftest/wide_resets.sdc
+
+exceptions-selftest:
+	@mkdir -p $(dir $(exceptions_wrong_sdc))
+	sed -e '/-from $$asynchronous_inputs/ s/ -to \[all_clocks\]$$//' $(SDC_FILE) > $(exceptions_wrong_sdc)
+	test "$$(diff $(SDC_FILE) $(exceptions_wrong_sdc) | grep -c '^[<>]')" -eq 4
+	@$(call exceptions_run,$(exceptions_wrong_sdc),$(exceptions_dir)/selftest); test $$status -eq 1
+	grep -q '^MISS func .*(asynchronous inputs' $(exceptions_dir)/selftest/accounting.txt
+	test -z "$$(grep '^MISS' $(exceptions_dir)/selftest/accounting.txt | grep -v '(asynchronous inputs')"
+	! grep -q '^FAIL' $(exceptions_dir)/selftest/accounting.txt

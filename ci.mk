@@ -47,9 +47,11 @@ ci-signoff-early: $(FLOW_DIR)/7_detail.odb
 	    --early $(FLOW_DIR)/7_detail.def --out build/signoff-early
 
 # OWN CHECKS
-# The checks that also hold on a routed layout. Give CHECK_LAYOUT (or
-# CHECK_NETLIST) and CHECK_DEF for another layout than the stitched one.
-own-checks: scan-shift xprop check-floorplan-layout
+# The checks that make signoff runs on the routed layout. Give CHECK_LAYOUT
+# (or CHECK_NETLIST) and CHECK_DEF for another layout than the stitched one.
+# The exception accounting reads extracted wires, so it takes final.odb
+# unless CHECK_LAYOUT is given.
+own-checks: scan-shift xprop check-floorplan-layout exceptions exceptions-selftest
 
 check-floorplan-layout: $(CHECK_DEF) $(CHECK_CHAINS)
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --chains $(CHECK_CHAINS) --flow flow \

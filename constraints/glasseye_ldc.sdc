@@ -11,6 +11,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     }
     set hold_scan_controls 0
 }
+
+# HAND-OFF VIEWS
+# The views are timed as sign-off times their mode. SDC_HOLD_CONTROLS=1
+# holds scan_en and scan_mode in the mode that SDC_MODE names.
+if {[info exists ::env(SDC_HOLD_CONTROLS)] && $::env(SDC_HOLD_CONTROLS)} {
+    set hold_scan_controls 1
+}
+
 if {$mode ni {func mbist scan_shift}} {
     error "unknown mode $mode"
 }
@@ -144,15 +152,17 @@ if {!$hold_scan_controls} {
 }
 
 # ASYNCHRONOUS INPUTS
-# Outside scan the resets are taken only by their synchronizers. Their delay
-# is bounded by one core period and they carry no hold check. In shift
-# scan_mode hands the raw resets to every flop, and the tester holds them
-# released, as it holds mbist_en low, so case analysis replaces the bound.
+# With scan_mode low the resets reach only their synchronizers' flops. Their
+# delay to any clocked end is bounded by one core period and carries no hold
+# check. The bound names the clocks so that it leaves out the reset bypass
+# gates, where case analysis stops the raw resets. In shift scan_mode hands
+# the raw resets to every flop, and the tester holds them released, as it
+# holds mbist_en low, so case analysis replaces the bound.
 set crossing_bound 8.70
 if {!$shift} {
     set asynchronous_inputs [get_ports {rst_n ring_rst_n}]
-    set_max_delay $crossing_bound -ignore_clock_latency -from $asynchronous_inputs
-    set_false_path -hold -from $asynchronous_inputs
+    set_max_delay $crossing_bound -ignore_clock_latency -from $asynchronous_inputs -to [all_clocks]
+    set_false_path -hold -from $asynchronous_inputs -to [all_clocks]
 }
 
 # CLK AND RING_CLK CROSSINGS

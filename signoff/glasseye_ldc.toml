@@ -37,7 +37,8 @@ reason = "scan flops and chains are inserted after the floorplan; the RTL ties s
 # clk and ring_clk are asynchronous. Each reset asserts asynchronously and
 # releases through its own two-flop synchronizer, which scan_mode bypasses.
 # mbist_en has no entry: case analysis holds it in every mode that is
-# searched, so no crossing starts there.
+# searched, so no crossing starts there. In scan_shift case analysis holds
+# the resets too, as the tester does while it shifts.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
@@ -55,12 +56,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n", "u_core_reset.stage2", "u_ring_reset.stage2"]
 modes = ["mbist"]
 reason = "BIST runs with scan_mode low, so the resets and their copies pass their synchronizers as in func"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["scan_shift"]
-reason = "scan_mode takes the raw resets past their synchronizers, and the tester holds them high while it shifts"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -44,15 +44,24 @@ $(eval $(call layout_stage,10_route,droute,route_detail))
 $(eval $(call layout_stage,final,eco,eco))
 
 # HAND-OFF VIEWS
-# Each timing model is written in a session of its own with only its corner
-# loaded.
-$(VIEWS_DIR)/glasseye_ldc.lef $(VIEWS_DIR)/glasseye_ldc.v $(VIEWS_DIR)/glasseye_ldc.sdc &: $(FLOW_DIR)/stamps/views.sha
-	@mkdir -p $(VIEWS_DIR)
-	@$(LAYPNR) -log $(FLOW_DIR)/logs/views.log flow/views.tcl > /dev/null \
+# The SDC views must stand alone, so one that sources a file fails the rule.
+VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS_DIR)/glasseye_ldc_%.sdc)
+
+$(VIEWS_DIR)/glasseye_ldc.lef $(VIEWS_DIR)/glasseye_ldc.v $(VIEW_SDCS) &: $(FLOW_DIR)/stamps/views.sha
+	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
+	@VIEW_MODES="$(VIEW_MODES)" $(LAYPNR) -log $(FLOW_DIR)/logs/views.log flow/views.tcl > /dev/null \
 	    || { tail -5 $(FLOW_DIR)/logs/views.log; exit 1; }
 	@grep -h 'keep-out' $(FLOW_DIR)/logs/views.log
+	@if grep -Hn -E '^[[:space:]]*source[[:space:]]' $(VIEW_SDCS); then \
+	    echo "the SDC views source other files"; rm -f $(VIEW_SDCS); exit 1; fi
 
-$(VIEWS_DIR)/glasseye_ldc_%.lib: $(FLOW_DIR)/stamps/views.sha $(FLOW_DIR)/model.sdc
-	@mkdir -p $(VIEWS_DIR)
-	@SDC_FILE=$(FLOW_DIR)/model.sdc CORNER=$* $(LAYPNR) -log $(FLOW_DIR)/logs/model_$*.log flow/timing_model.tcl > /dev/null \
+# Each timing model is written in a session of its own with only its corner
+# loaded. The stem is the mode and the corner.
+model_corner = $(lastword $(subst _, ,$(1)))
+model_mode = $(patsubst %_$(call model_corner,$(1)),%,$(1))
+
+$(VIEWS_DIR)/glasseye_ldc_%.lib: $(FLOW_DIR)/stamps/models.sha
+	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
+	@SDC_FILE=$(FLOW_DIR)/model_$(call model_mode,$*).sdc MODEL_MODE=$(call model_mode,$*) \
+	    CORNER=$(call model_corner,$*) $(LAYPNR) -log $(FLOW_DIR)/logs/model_$*.log flow/timing_model.tcl > /dev/null \
 	    || { tail -5 $(FLOW_DIR)/logs/model_$*.log; exit 1; }

@@ -19,6 +19,13 @@ LAYOUT_GDS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 # RTL FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# VIEW MODES
+# Every mode has an SDC view. mbist has no timing model of its own, because
+# mbist_en reaches only its synchronizer, so its arcs are those of func.
+VIEW_MODES := func mbist scan_shift
+MODEL_MODES := func scan_shift
+MODEL_CORNERS := slow fast
+
 # STAGE INPUTS
 # Each stage is redone only when the content of one of its inputs changes.
 synth_inputs := $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
@@ -33,7 +40,9 @@ groute_inputs := $(FLOW_DIR)/8_cts.odb $(SDC_FILE) flow/common.tcl flow/route_gl
 droute_inputs := $(FLOW_DIR)/9_groute.odb $(SDC_FILE) flow/common.tcl flow/route_detail.tcl
 eco_inputs := $(FLOW_DIR)/10_route.odb $(SDC_FILE) flow/common.tcl flow/eco.tcl
 gds_inputs := $(FLOW_DIR)/final.def flow/merge_gds.py
-views_inputs := $(FLOW_DIR)/final.odb $(SDC_FILE) flow/common.tcl flow/views.tcl flow/timing_model.tcl
+views_inputs := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.slow.spef $(SDC_FILE) flow/common.tcl flow/views.tcl
+models_inputs := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef \
+    $(MODEL_MODES:%=$(FLOW_DIR)/model_%.sdc) flow/common.tcl flow/timing_model.tcl
 
 .SECONDEXPANSION:
 $(FLOW_DIR)/stamps/%.sha: $$($$*_inputs) FORCE
@@ -99,13 +108,16 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/gds.sha $(LAYOUT_LEFS) $(LAYOUT_GDS)
 	@tail -1 $(FLOW_DIR)/logs/gds.log
 
 # HAND-OFF VIEWS
-# The timing models read the SDC without its driving cell, which would
-# otherwise be counted into every arc of the model.
-VIEWS := glasseye_ldc.gds glasseye_ldc.lef glasseye_ldc.v glasseye_ldc.sdc \
-    glasseye_ldc_slow.lib glasseye_ldc_fast.lib glasseye_ldc_slow.spef glasseye_ldc_fast.spef
+# A timing model reads its mode's SDC view without the driving cells, which
+# would otherwise be counted into every arc of the model.
+MODELS := $(foreach mode,$(MODEL_MODES),$(MODEL_CORNERS:%=glasseye_ldc_$(mode)_%.lib))
+VIEWS := glasseye_ldc.gds glasseye_ldc.lef glasseye_ldc.v $(VIEW_MODES:%=glasseye_ldc_%.sdc) \
+    $(MODELS) glasseye_ldc_slow.spef glasseye_ldc_fast.spef
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS))
 
-$(FLOW_DIR)/model.sdc: $(SDC_FILE)
+$(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/model_%.sdc: $(VIEWS_DIR)/glasseye_ldc_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	test "$$(diff $< $@ | grep -c '^< set_driving_cell')" -ge 1
@@ -114,9 +126,9 @@ $(VIEWS_DIR)/glasseye_ldc.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/glasseye_ldc_%.spef: $(FLOW_DIR)/final.odb
+$(VIEWS_DIR)/glasseye_ldc_%.spef: $(FLOW_DIR)/final.%.spef
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.$*.spef $@
+	cp $< $@
 
 # SIGN-OFF
 # The configuration reads the layout from build/flow. After the whole run

@@ -51,7 +51,7 @@ ci-signoff-early: $(FLOW_DIR)/7_detail.odb
 # (or CHECK_NETLIST) and CHECK_DEF for another layout than the stitched one.
 # The exception accounting reads extracted wires, so it takes final.odb
 # unless CHECK_LAYOUT is given.
-own-checks: scan-shift xprop check-floorplan-layout exceptions exceptions-selftest
+own-checks: scan-shift xprop check-floorplan-layout exceptions exceptions-selftest check-views check-views-selftest
 
 check-floorplan-layout: $(CHECK_DEF) $(CHECK_CHAINS)
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --chains $(CHECK_CHAINS) --flow flow \

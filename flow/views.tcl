@@ -5,12 +5,24 @@ set views_dir $::env(VIEWS_DIR)
 read_db $flow_dir/final.odb
 read_timing_libraries
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
-# NETLIST AND CONSTRAINTS
+# NETLIST
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views_dir/glasseye_ldc.v
-write_sdc -digits 4 $views_dir/glasseye_ldc.sdc
+
+# CONSTRAINTS
+# One SDC a mode, with scan_en and scan_mode held as sign-off holds them.
+# Each mode gets a scene of its own on the routed parasitics, so that its
+# port budgets count from the register nearest the routed tree's mean.
+read_spef -name routed $flow_dir/final.slow.spef
+set ::env(SDC_HOLD_CONTROLS) 1
+foreach mode $::env(VIEW_MODES) {
+    set ::env(SDC_MODE) $mode
+    set_mode $mode
+    define_scene $mode -mode $mode -liberty [liberty_files slow] -spef routed
+    read_constraints
+    set_propagated_clock [all_clocks]
+    write_sdc -digits 4 $views_dir/glasseye_ldc_$mode.sdc
+}
 
 # ABSTRACT
 # The keep-out's obstructions kept the router out of it. The chip places its

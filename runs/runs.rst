@@ -110,3 +110,43 @@ figure.
      - 0
      - 576,322
      - Sign-off at RTL freeze
+   * - Metal5 mesh of 1.6 um straps
+     - f3ecf91, straps at 1.6 um
+     - global route (stopped)
+     - --
+     - --
+     - --
+     - 3
+     - --
+     - --
+     - Metal5 mesh over the core
+   * - Metal5 mesh of 0.62 um straps, rail stacks two cuts wide
+     - f3ecf91
+     - sign-off slack, electrical, ir, drc, lvs (PASS)
+     - +0.788
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 581,490
+     - Metal5 mesh over the core
+   * - reset bound to the synchronizer registers
+     - not committed (cdb38f5 with ``-to`` the registers)
+     - ECO round
+     - +0.487
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - --
+     - Exceptions accounted
+   * - reset bound to the clocks, views for every mode
+     - fcaf422
+     - sign-off (PASS)
+     - +0.853
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 579,554
+     - Sign-off on the Metal5 mesh

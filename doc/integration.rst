@@ -1,67 +1,391 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``glasseye_ldc``. The block is
-one flat hard macro with its own six SRAMs. The ports, registers and their
-behaviour are in the interface description, and the formats in the
-specification.
+``glasseye_ldc`` is one flat hard macro in IHP SG13G2. It holds its own six
+SRAMs, two ray RAMs (``RM_IHPSG13_1P_256x48_c2_bm_bist``) and four window
+banks (``RM_IHPSG13_2P_512x32_c2_bm_bist``). It runs on two asynchronous
+clocks, ``clk`` at 8.70 ns and ``ring_clk`` at 20 ns, and has full scan and
+memory BIST. It is signed off in three modes, ``func``, ``mbist`` and
+``scan_shift``. The ports and registers are described in the interface
+description, and the floorplan and formats in the specification.
+
+Each figure names its source. Figures that we read off the routed layout of
+the flow (``make layout`` on commit fcaf422, the layout that the run record
+"Sign-off on the Metal5 mesh" signs off) say so, and sign-off figures come
+from that run record. Positions are in um from the die's
+south-west corner, which is also the origin of the LEF and the GDS.
 
 Views
 -----
 
-``make views`` builds the hand-off views under ``build/views/`` from a clean
-checkout: GDS, LEF, Liberty at the slow (1.08 V, 125 C) and fast (1.32 V,
--40 C) corners, the netlist, SPEF per corner and the SDC. Each Liberty view is
-written in a session of its own with only its corner loaded, from the SDC
-without its driving-cell lines, so the fast view carries the fast
-clock-to-output.
+``make views`` builds the views under ``build/views`` from a clean checkout.
+The physical views and the parasitics serve every mode. Each SDC view stands
+alone and holds ``scan_en`` and ``scan_mode`` as sign-off holds them in that
+mode. Each Liberty model is written in a session of its own, with only its
+corner loaded and without the SDC's driving cells.
 
-Physical
---------
+====================================  ==========  ======  ===============================  ==============
+view                                  mode        corner  conditions                       target
+====================================  ==========  ======  ===============================  ==============
+``glasseye_ldc.gds``                  all         --      routed layout, kit cells merged  ``make views``
+``glasseye_ldc.lef``                  all         --      abstract, keep-out free          ``make views``
+``glasseye_ldc.v``                    all         --      netlist without fill cells       ``make views``
+``glasseye_ldc_slow.spef``            all         slow    extracted wires, C times 1.12    ``make views``
+``glasseye_ldc_fast.spef``            all         fast    extracted wires, C times 0.88    ``make views``
+``glasseye_ldc_func.sdc``             func        --      clocks 8.70 ns and 20 ns         ``make views``
+``glasseye_ldc_mbist.sdc``            mbist       --      as func, ``mbist_en`` high       ``make views``
+``glasseye_ldc_scan_shift.sdc``       scan_shift  --      both clocks 40 ns                ``make views``
+``glasseye_ldc_func_slow.lib``        func        slow    1.08 V, 125 C                    ``make views``
+``glasseye_ldc_func_fast.lib``        func        fast    1.32 V, cells -40 C, RAMs -55 C  ``make views``
+``glasseye_ldc_scan_shift_slow.lib``  scan_shift  slow    1.08 V, 125 C                    ``make views``
+``glasseye_ldc_scan_shift_fast.lib``  scan_shift  fast    1.32 V, cells -40 C, RAMs -55 C  ``make views``
+====================================  ==========  ======  ===============================  ==============
 
-- The outline is a rectangle of about 1.6:1, long east-west. The south-east
-  corner, a fifth of the width by a quarter of the height, holds no cells,
-  signal wires or straps and shows free in the LEF, for the temperature sensor
-  and process monitor.
-- Signals use Metal1 to Metal5. The supply pins (VDD, VSS) are TopMetal1
-  straps running north-south. TopMetal2 is left to the chip, which joins the
-  block's straps from there.
-- ``depth_*`` pins are on the west edge; ``point_*`` and ``rect_*`` on the
-  east edge north of the keep-out; ``ring_*``, ``scan_*``, ``mbist_*``,
-  ``clk`` and ``rst_n`` on the north edge over the west column.
+There is no mbist model. ``mbist_en`` reaches only the D pin of its
+synchronizer, so case analysis changes nothing else, and models written in
+mbist were equal to those of func at both corners, apart from the library
+name. The func models carry a hold arc on ``rst_n`` and on ``ring_rst_n``
+that the block does not time: the model writer drops exceptions that name
+an end, and the resets' bound ends at the clocks. The chip can treat both
+resets as asynchronous. The fast views
+take the kit's RAM models at -55 C, the only fast views the kit has. The
+parasitics are one nominal extraction, and each corner's scale is carried
+in the SPEF's capacitance unit (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``),
+which the chip's timer must honour.
 
-Timing
-------
+``make check-views``, which ``make signoff`` runs, holds each model to the
+flat timing of the routed layout at its mode and corner, port by port: the
+setup and hold constraints of every input and the longest and shortest
+clock-to-output of every output, 580 figures a func model and 578 a
+scan_shift model. Both sides leave out clock uncertainty and the driving
+cell, and read the tables at zero input slew. The flat clock-to-output is
+derated by the SDC's 5%, since the model's arcs are nominal. What remains
+is interpolation in the load tables, where the load includes the pin's
+own capacitance (up to 2.9 ps), and the model timing each edge alone
+where flat timing keeps the worse slew at a merge (up to 3.0 ps), so the
+tolerance is 5 ps. A model from the wrong corner or with a lost derate is
+off by 50 ps or more. Each clock's least period is also compared, within
+5%: the model's ``ring_clk`` period reads 1.3% over the flat figure for a
+reason we did not find, and a fast model written with both corners loaded,
+which takes the slow periods, is off by more than 100%. On this layout every
+figure is within 3.3 ps (``make check-views``).
 
-==================  ======================================================
-interface           budget outside the block
-==================  ======================================================
-``depth_*``         3.5 ns in and out of the 8.70 ns ``clk`` period
-``point_*``         4.35 ns in and out, the host interface across the die
-``rect_*``          4.35 ns in and out
-``ring_*``          8.0 ns in and out of the 20 ns ``ring_clk`` period
-==================  ======================================================
+Outline
+-------
 
-Budgets count from the mean clock arrival at the block's port registers.
-``clk`` and ``ring_clk`` are asynchronous; ``rst_n``, ``ring_rst_n`` and
-``mbist_en`` are asynchronous inputs behind synchronizers. Each reset must be
-held low for at least 100 ns. Every output is driven from a register.
+The die is 2,039.44 x 1,287.64 um. The core runs from 10.08 to 2,029.44 um
+east and from 11.34 to 1,277.64 um north, in rows 3.78 um high. The keep-out
+takes the south-east corner, 1,625.28 to 2,039.44 um east and 0 to
+328.86 um north, out to the die edge. It is left for the temperature sensor
+and process monitor and holds no cells, signal wires or grid straps. The
+LEF shows it free except for a 0.22 um band along its north edge, where a
+Metal1 rail is centred on the edge.
 
-Test
+Signals are routed on Metal2 to Metal5, and the supply pins are TopMetal1
+straps. The LEF obstructs Metal1 to TopMetal1 over the rest of the block.
+TopMetal2 is free over the whole block and is left to the chip.
+
+The RAMs are placed as below (routed layout of the flow). The number is the
+one that memory BIST uses.
+
+===  ====================================  ======  ====================  ==================
+RAM  instance                              orient  x (um)                y (um)
+===  ====================================  ======  ====================  ==================
+0    ``g_ray_ram[0].u_ray_ram.u_macro``    R90     10.08 to 128.86       680.40 to 1,276.88
+1    ``g_ray_ram[1].u_ray_ram.u_macro``    R270    209.28 to 328.06      680.40 to 1,276.88
+2    ``g_bank_ram[0].u_bank_ram.u_macro``  MX      617.76 to 1,303.25    370.44 to 590.21
+3    ``g_bank_ram[1].u_bank_ram.u_macro``  MX      1,343.52 to 2,029.01  370.44 to 590.21
+4    ``g_bank_ram[2].u_bank_ram.u_macro``  R0      617.76 to 1,303.25    771.12 to 990.89
+5    ``g_bank_ram[3].u_bank_ram.u_macro``  R0      1,343.52 to 2,029.01  771.12 to 990.89
+===  ====================================  ======  ====================  ==================
+
+Pins
 ----
 
-- Scan: ``scan_mode`` high bypasses the reset synchronizers, ``scan_en`` high
-  shifts and opens every clock gate. Eight chains run from ``scan_in[i]`` to
-  ``scan_out[i]``, seven on ``clk`` and one on ``ring_clk``. Shift runs at
-  25 MHz.
-- Memory BIST: raise ``mbist_en`` and wait for ``mbist_done`` (about 20,500
-  core cycles); ``mbist_fail`` is the OR of one sticky fail bit per RAM,
-  which the ring can read. Leave BIST by lowering ``mbist_en`` and then
-  resetting the core, and load the ray grid again.
+Every signal pin is 0.20 um wide and reaches 0.72 um into the die. Pins on
+the west and east edges are on Metal3 and those on the north edge on
+Metal4, at least two tracks apart (0.84 um on Metal3, 0.96 um on Metal4).
+The positions below are pin centres along the edge, y on the west and east
+edges and x on the north edge, read from the routed layout of the flow. A
+bus spans the range given, but its bits are not in index order and other
+pins sit among them, so the LEF should be taken for each bit.
+
+=======================  =====  =========  ==================  ============  ==============
+pins                     edge   layer      position (um)       clock         reset
+=======================  =====  =========  ==================  ============  ==============
+``depth_data[15:0]``     west   Metal3     y 590.94 to 603.54  ``clk``       ``rst_n``
+``depth_eol``            west   Metal3     y 604.38            ``clk``       ``rst_n``
+``depth_ready``          west   Metal3     y 605.22            ``clk``       ``rst_n``
+``depth_sof``            west   Metal3     y 606.06            ``clk``       ``rst_n``
+``depth_valid``          west   Metal3     y 606.90            ``clk``       ``rst_n``
+``point_data[47:0]``     east   Metal3     y 605.22 to 715.26  ``clk``       ``rst_n``
+``point_eol``            east   Metal3     y 606.06            ``clk``       ``rst_n``
+``point_valid``          east   Metal3     y 614.46            ``clk``       ``rst_n``
+``point_ready``          east   Metal3     y 615.30            ``clk``       ``rst_n``
+``point_sof``            east   Metal3     y 622.02            ``clk``       ``rst_n``
+``rect_valid``           east   Metal3     y 664.86            ``clk``       ``rst_n``
+``rect_ready``           east   Metal3     y 666.54            ``clk``       ``rst_n``
+``rect_data[15:0]``      east   Metal3     y 671.58 to 730.38  ``clk``       ``rst_n``
+``rect_eol``             east   Metal3     y 674.94            ``clk``       ``rst_n``
+``rect_sof``             east   Metal3     y 692.58            ``clk``       ``rst_n``
+``scan_in[7:0]``         north  Metal4     x 348.96 to 355.68  see Scan      --
+``ring_in_data[15:0]``   north  Metal4     x 363.36 to 449.76  ``ring_clk``  ``ring_rst_n``
+``mbist_en``             north  Metal4     x 370.08            asynchronous  ``rst_n``
+``mbist_done``           north  Metal4     x 405.60            ``clk``       ``rst_n``
+``mbist_fail``           north  Metal4     x 425.76            ``clk``       ``rst_n``
+``ring_in_valid``        north  Metal4     x 454.56            ``ring_clk``  ``ring_rst_n``
+``ring_out_valid``       north  Metal4     x 471.84            ``ring_clk``  ``ring_rst_n``
+``ring_rst_n``           north  Metal4     x 495.84            asynchronous  --
+``scan_mode``            north  Metal4     x 496.80            static        --
+``rst_n``                north  Metal4     x 497.76            asynchronous  --
+``ring_clk``             north  Metal4     x 510.24            --            --
+``scan_en``              north  Metal4     x 538.08            ``clk`` in    --
+                                                               shift
+``clk``                  north  Metal4     x 539.04            --            --
+``scan_out[7:0]``        north  Metal4     x 575.52 to 588.00  see Scan      --
+``ring_out_data[15:0]``  north  Metal4     x 576.48 to 597.60  ``ring_clk``  ``ring_rst_n``
+``VDD``                  top    TopMetal1  27 straps, x 30.08  --            --
+                                           to 1,995.68
+``VSS``                  top    TopMetal1  26 straps, x 67.88  --            --
+                                           to 1,957.88, and
+                                           one at 1,326.32
+=======================  =====  =========  ==================  ============  ==============
+
+Power grid
+----------
+
+There is one VDD and one VSS, and the RAMs' array supply is joined to VDD.
+The supply pins are the TopMetal1 straps, which run north-south, and the
+chip joins them from TopMetal2 straps running east-west. The straps are
+read from the routed layout of the flow.
+
+=====  =========  ==========  ==========  =================  ==================================================
+net    layer      width (um)  pitch (um)  centres x (um)     extent y (um)
+=====  =========  ==========  ==========  =================  ==================================================
+VDD    TopMetal1  4.0         75.6        30.08 to 1,995.68  11.12 to 1,277.86, from 330.50 east of the keep-out
+VSS    TopMetal1  4.0         75.6        67.88 to 1,957.88  10.71 to 1,277.86, from 330.50 east of the keep-out
+VSS    TopMetal1  4.0         --          1,326.32           358.47 to 601.65 and 759.15 to 1,002.33
+=====  =========  ==========  ==========  =================  ==================================================
+
+The first VDD strap is 20 um east of the core edge, and each VSS strap lies
+half a pitch (37.8 um) east of a VDD strap. Some VDD straps reach
+1,278.27 um. The short VSS strap stands in the gap between the bank columns.
+
+Below the TopMetal1 straps a Metal5 mesh runs east-west over the core. Each
+Metal5 strap is centred on a Metal1 rail of its own net and meets the
+TopMetal1 straps of that net at every crossing. Over the banks, whose
+supply pins run north-south on Metal4, wider Metal5 straps take the place
+of the mesh. The ray RAMs stand turned, so their Metal4 supply pins run
+east-west and the TopMetal1 straps cross them directly.
+
+=================  =====  ==========  ==========  ========================  ========================
+straps             net    width (um)  pitch (um)  centres y (um), straps    extent x (um)
+=================  =====  ==========  ==========  ========================  ========================
+mesh               VDD    0.62        30.24       15.12 to 1,254.96, 42     28.08 to 1,997.68
+mesh               VSS    0.62        30.24       26.46 to 1,266.30, 42     65.88 to 1,959.88
+banks 0 and 1      VDD    2.2         20.16       385.52 to 587.12, 11      over each bank
+banks 0 and 1      VSS    2.2         20.16       375.44 to 577.04, 11      over each bank
+banks 2 and 3      VDD    2.2         20.16       786.20 to 987.80, 11      over each bank
+banks 2 and 3      VSS    2.2         20.16       776.12 to 977.72, 11      over each bank
+=================  =====  ==========  ==========  ========================  ========================
+
+The mesh starts one row (3.78 um) above the core's south edge, and each
+VSS strap lies three rows (11.34 um) above a VDD strap. A mesh strap runs
+between the outermost TopMetal1 straps of its net and is cut short where
+it meets the following.
+
+- The keep-out. Straps up to 328.86 um end at the last TopMetal1 strap
+  west of it (VDD at 1,619.68 um, VSS at 1,581.88 um).
+- The ray RAMs and the 80 um channel between them. Straps from 680.40 um
+  north start at the first TopMetal1 strap east of ray RAM 1 (VDD at
+  330.48 um, VSS at 368.28 um).
+- The banks. Straps at the height of a bank row end at the last TopMetal1
+  strap west of the banks (VDD at 561.28 um, VSS at 599.08 um), and none
+  crosses the gap between the bank columns.
+
+The straps that pass no bank reach the east end of the mesh. They are the
+two at 347.76 and 359.10 um, those in the bank channel (601.02 to
+752.22 um) and those north of the banks (from 994.14 um).
+
+Clocks and resets
+-----------------
+
+The chip's clock tree must balance against the insertion delay inside the
+block. We measured it with the router's timer on the routed layout of the
+flow, in func mode, at the slow corner (1.08 V, 125 C) and the fast corner
+(1.32 V, cells -40 C, RAMs -55 C), one corner a session with its own
+parasitics.
+Each figure is the arrival of the rising edge at a clock pin, counted from
+the block's clock pin, midway between the early and late arrivals so that
+the on-chip variation derates cancel. Port registers are those that take
+an input port or drive an output port.
+
+===================================  ============  =====  ===============================  ===============================
+sinks                                clock         pins   slow: min, mean, max (ns)        fast: min, mean, max (ns)
+===================================  ============  =====  ===============================  ===============================
+port registers, ``depth_*``          ``clk``       87     1.519, 1.527, 1.536              0.630, 0.634, 0.638
+port registers, ``point_*``          ``clk``       52     1.538, 1.641, 1.646              0.638, 0.672, 0.674
+port registers, ``rect_*``           ``clk``       38     1.596, 1.599, 1.603              0.651, 0.652, 0.653
+port registers, BIST status          ``clk``       2      1.532, 1.533, 1.534              0.629, 0.632, 0.635
+port registers, all                  ``clk``       179    1.519, 1.576, 1.646              0.629, 0.649, 0.674
+RAM ``CLK`` and ``BIST_CLK`` pins    ``clk``       20     1.491, 1.506, 1.522              0.610, 0.621, 0.632
+every register                       ``clk``       4,196  1.469, 1.562, 1.657              0.606, 0.642, 0.681
+port registers, ``ring_*``           ``ring_clk``  34     0.550, 0.556, 0.560              0.223, 0.226, 0.229
+every register                       ``ring_clk``  501    0.547, 0.555, 0.563              0.222, 0.226, 0.229
+===================================  ============  =====  ===============================  ===============================
+
+Both resets assert asynchronously and release through a two-flop
+synchronizer of their own domain. Each must be held low for at least
+100 ns (five ``ring_clk`` cycles). Their path into the synchronizers is
+bounded by 8.70 ns and carries no hold check, so the chip's resets need no
+timing against either clock. ``mbist_en`` is a static control, held by case
+analysis in every mode of sign-off, and enters a two-flop synchronizer on
+``clk``.
+
+Port timing
+-----------
+
+==================================  ======================================================
+interface                           budget outside the block
+==================================  ======================================================
+``depth_*``                         3.5 ns in and out of the 8.70 ns ``clk`` period
+``point_*``                         4.35 ns in and out, the host interface across the die
+``rect_*``                          4.35 ns in and out
+``ring_*``                          8.0 ns in and out of the 20 ns ``ring_clk`` period
+``mbist_done``, ``mbist_fail``      4.35 ns out
+every port in ``scan_shift``        16 ns in and out of the 40 ns period
+==================================  ======================================================
+
+Budgets count from the clock edge at the register whose arrival lies
+nearest the mean of every register on that clock (``clk`` 1.562 ns slow and
+0.642 ns fast, ``ring_clk`` 0.555 ns and 0.226 ns, from the table above).
+Inputs are timed as driven by ``sg13g2_buf_4`` and outputs with a 20 fF load
+(10 fF on ``depth_ready`` outside shift). Every output is driven from a
+register. Sign-off meets every budget at the slow, typical and fast corners
+in all three modes (run record "Sign-off on the Metal5 mesh").
 
 Power
 -----
 
-The static IR-drop limit of 3% per rail is the block's share. The chip's own
-drop to the block's TopMetal1 pins adds to it, so the chip grid must be sized
-for its own share on top.
+Sign-off measured power on the bench's ``workload`` run at the typical
+corner (1.20 V, 25 C), in func mode with ``clk`` at 8.70 ns and
+``ring_clk`` at 20 ns (run record "Sign-off on the Metal5 mesh"). The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+=========  ========  ===================  ========
+kind       power     group                power
+=========  ========  ===================  ========
+internal   26.96 mW  clock network        8.76 mW
+switching  8.47 mW   registers            18.27 mW
+leakage    8.9 uW    combinational cells  4.53 mW
+total      35.43 mW  RAMs                 3.88 mW
+=========  ========  ===================  ========
+
+The total draws 29.5 mA at 1.20 V. The static IR-drop limit of 3% per rail
+(36 mV) is the block's share. The same run measured 0.186% (2.23 mV) on
+VDD and 0.167% (2.00 mV) on VSS, with ideal supplies on the block's own
+27 VDD and 28 VSS TopMetal1 pin shapes. The worst points are ``clk`` tree
+buffers in the bank channel (VDD, at 999.8, 756.5 um) and just north of
+it (VSS, at 886.3, 1,009.7 um). The chip's drop to those pins adds to
+the block's, so the chip grid must be sized for its own share on top.
+
+Scan
+----
+
+Scan replaces every flop, and eight chains run from ``scan_in[i]`` to
+``scan_out[i]``. No chain crosses a clock domain. The lengths are read from
+the chain list of the routed layout of the flow.
+
+=============  ============  ============
+chains         clock         flops each
+=============  ============  ============
+0, 1, 3 and 5  ``clk``       599
+2, 4 and 6     ``clk``       600
+7              ``ring_clk``  501
+=============  ============  ============
+
+Shift runs at 25 MHz, with both clocks at 40 ns on the same edges, so a
+load takes 600 cycles (24 us). ``scan_mode`` high hands the raw ``rst_n``
+and ``ring_rst_n`` to every flop, past the reset synchronizers and the
+reset copies. ``scan_en`` high selects the scan input of every flop and
+opens every clock gate through its test enable. During shift the tester
+holds these levels, as the ``scan_shift`` constraints do by case analysis.
+
+=====  ==================================================================
+level  ports
+=====  ==================================================================
+high   ``scan_mode``, ``scan_en``, ``rst_n``, ``ring_rst_n``
+low    ``mbist_en``
+=====  ==================================================================
+
+Memory BIST
+-----------
+
+A controller runs March C- on every RAM through its BIST port. The
+elements are {w0}, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0)
+and {r0}, over addresses 0 to 511. The run has four passes in this order:
+port A of all six RAMs with a solid background, then with an alternating
+one (0 is 0101...), then port B of the four banks with each background.
+The ray RAMs idle while the address is 256 or above.
+
+To run BIST, hold ``scan_mode`` and ``scan_en`` low with the core out of
+reset and ``clk`` at speed, and raise ``mbist_en``. ``depth_ready``,
+``point_valid`` and ``rect_valid`` fall, and what was in flight is lost.
+``mbist_done`` rises on the 20,490th ``clk`` edge after ``mbist_en`` rises
+(178.3 us at 8.70 ns), or one edge later when ``mbist_en`` changes too close
+to an edge for the synchronizer to take it.
+
+We counted the length from the RTL of the controller. The ``mbist_en``
+synchronizer takes 2 cycles, the controller's start 1, and the wait before
+the RAMs' BIST_EN rises 3. March C- takes 20,480 (4 passes of 10 operations
+on 512 addresses), and the last reads take 4 more to reach the fail bits.
+The bench's ``bist`` test reports the same 20,490 cycles in sign-off's RTL
+and gate-level runs (run record "Sign-off on the Metal5 mesh").
+
+``mbist_fail`` is the OR of the six sticky fail bits, one register later,
+and is valid during the run too. A failing RAM is found by reading
+``bist_status`` (address 0x10) through the ring, with node number 0x0C
+(command word 0x0C10).
+
+=======  ============================================
+bits     ``bist_status``
+=======  ============================================
+5:0      bit i is the fail bit of RAM i (see Outline)
+8        done
+9        running
+=======  ============================================
+
+A write to ``bist_control`` (0x11) before the run, with bit 3 set and the
+RAM number in bits 2:0, inverts that RAM's expected data, so that its
+comparator can be seen to fail. BIST is left by lowering ``mbist_en`` and
+then resetting the core. The BIST enables of the RAMs stay high until that
+reset. After it the window is swept clear in 240 cycles, and the ray grid
+must be loaded again, since BIST overwrote it. A core reset during a run
+abandons the run.
+
+Left to the chip
+----------------
+
+These were not checked at the block and fall to the chip.
+
+- Metal fill and density. The tech LEF asks for 35% to 60% on Metal1 to
+  Metal5 and 25% to 70% on TopMetal1 and TopMetal2, in 200 um windows. The
+  block carries no metal fill, and sign-off did not check density. Metal5
+  wires and straps cover about 11% of the die (routed layout of the flow),
+  so Metal5 in particular needs fill.
+- DRC and LVS inside the RAMs. Sign-off treats both RAM masters as black
+  boxes and checks only their edges and pins (run record "Sign-off on the
+  Metal5 mesh"). The RAMs' own layout is the kit's.
+- The drop on the chip's own grid. The block's figure is fed at its own
+  TopMetal1 pins, so the drop from the chip's supply to those pins is not
+  in it.
+- Antenna on the nets that the chip adds at the pins. The block's check
+  covers its own wires only. The LEF gives each pin's gate area and partial
+  metal areas for the chip's check.
+- Leakage at the slow corner. Sign-off measured power at the typical
+  corner only, so the chip's worst-case leakage at 125 C needs its own
+  figure for the block.
+- Scan capture. Sign-off times shift only. With ``scan_en`` low the paths
+  are those of func, timed at the func periods, and the crossings between
+  ``clk`` and ``ring_clk`` carry no hold check there.

@@ -422,15 +422,17 @@ two-flop synchronizer.
 - Ring reset (``ring_rst_n``): ``ring_out_valid`` is low and ring input is
   ignored. The core keeps its registers and its traffic.
 
-=============  ==================================  =========================
-mode           clocks                              held by case analysis
-=============  ==================================  =========================
-``func``       ``clk`` 8.70 ns, ``ring_clk`` 20 ns  scan_en 0, scan_mode 0,
-                                                   mbist_en 0
-``mbist``      as ``func``                         scan_en 0, scan_mode 0,
-                                                   mbist_en 1
-``scan_shift`` both clocks 40 ns                   scan_en 1, scan_mode 1
-=============  ==================================  =========================
+==============  ===================================  ===========================
+mode            clocks                               held by case analysis
+==============  ===================================  ===========================
+``func``        ``clk`` 8.70 ns, ``ring_clk`` 20 ns  scan_en 0, scan_mode 0,
+                                                     mbist_en 0
+``mbist``       as ``func``                          scan_en 0, scan_mode 0,
+                                                     mbist_en 1
+``scan_shift``  both clocks 40 ns                    scan_en 1, scan_mode 1,
+                                                     rst_n 1, ring_rst_n 1,
+                                                     mbist_en 0
+==============  ===================================  ===========================
 
 Test structures
 ---------------

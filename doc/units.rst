@@ -6,20 +6,20 @@ wrappers and five units. This note gives the signals between the units and
 their timing. Every signal is in the ``clk`` domain unless said otherwise, and
 every unit is reset by the synchronized core reset.
 
-==================  =========================================================
-unit                content
-==================  =========================================================
-``point_path``      P0 to P5, ray interpolator and column engine, point
-                    converter, projector, line start checks, grid access
-``window_unit``     splat engine S0 to S4, slot states and release, drain
-                    with hole fill, clear queue, post-reset sweep, rectified
-                    output
-``ring_node``       ring side (framing, delay line), both asynchronous FIFOs,
-                    reset copies between the domains
-``register_file``   registers, status and drop count, grid address and data
+====================  =========================================================
+unit                  content
+====================  =========================================================
+``point_path``        P0 to P5, ray interpolator and column engine, point
+                      converter, projector, line start checks, grid access
+``window_unit``       splat engine S0 to S4, slot states and release, drain
+                      with hole fill, clear queue, post-reset sweep, rectified
+                      output
+``ring_node``         ring side (framing, delay line), both asynchronous FIFOs,
+                      reset copies between the domains
+``register_file``     registers, status and drop count, grid address and data
 ``mbist_controller``  March C- sequencer, comparators at each RAM, traffic
-                    halt
-==================  =========================================================
+                      halt
+====================  =========================================================
 
 Halt
 ----
@@ -35,21 +35,21 @@ Tokens
 ``point_path`` sends at most one token a cycle. The ``token_*`` signals are
 registers and are read in the cycle where ``token_valid`` is high.
 
-=======================  ====================================================
-signal                   meaning
-=======================  ====================================================
-``token_valid``          a token this cycle
-``token_close``          close token of an early ``sof``; carries no point
-``token_sof``            the pixel carried ``sof``
-``token_eol``            the pixel carried ``eol``
-``token_line``           line L of the pixel, 0 to 239; for a close token,
-                         Lmax of the frame it closes
-``token_displacement``   D of the token's frame
-``token_in_range``       pixel column 319 or less
-``token_projected``      in range and Z > 0
-``token_u``, ``token_v`` u' and v', 12 bits signed, valid when projected
-``token_z``              Z[14:0], valid when projected
-=======================  ====================================================
+=========================  ====================================================
+signal                     meaning
+=========================  ====================================================
+``token_valid``            a token this cycle
+``token_close``            close token of an early ``sof``; carries no point
+``token_sof``              the pixel carried ``sof``
+``token_eol``              the pixel carried ``eol``
+``token_line``             line L of the pixel, 0 to 239; for a close token,
+                           Lmax of the frame it closes
+``token_displacement``     D of the token's frame
+``token_in_range``         pixel column 319 or less
+``token_projected``        in range and Z > 0
+``token_u``, ``token_v``   u' and v', 12 bits signed, valid when projected
+``token_z``                Z[14:0], valid when projected
+=========================  ====================================================
 
 Tokens are sent for every accepted pixel of lines 0 to 239 of an open frame,
 in acceptance order, and for close tokens. Pixels of lines 240 and beyond, and

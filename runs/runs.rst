@@ -150,3 +150,13 @@ figure.
      - 0
      - 579,554
      - Sign-off on the Metal5 mesh
+   * - release 1.0, clean clone
+     - 76aa058
+     - sign-off (PASS), then --release (PASS)
+     - +0.853
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 579,554
+     - Release 1.0

@@ -29,7 +29,8 @@ MODEL_CORNERS := slow fast
 # STAGE INPUTS
 # Each stage is redone only when the content of one of its inputs changes.
 synth_inputs := $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
-floorplan_inputs := $(FLOW_DIR)/1_synth.v $(SDC_FILE) flow/common.tcl flow/floorplan.tcl
+PIN_CONTRACT := constraints/glasseye_ldc_pins.csv
+floorplan_inputs := $(FLOW_DIR)/1_synth.v $(SDC_FILE) $(PIN_CONTRACT) flow/common.tcl flow/floorplan.tcl
 scan_inputs := $(FLOW_DIR)/2_floorplan.odb flow/common.tcl flow/scan_replace.tcl
 pdn_inputs := $(FLOW_DIR)/3_scan.odb flow/common.tcl flow/pdn.tcl
 place_inputs := $(FLOW_DIR)/4_pdn.odb $(SDC_FILE) flow/common.tcl flow/place_global.tcl
@@ -151,22 +152,38 @@ signoff: layout views
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed: $$(cat $(SIGNOFF_MISSES) | paste -sd,)"; exit 1; fi
 
 # FLOORPLAN CHECK
+# The check holds the pins to the contract, which the specification's pin
+# assignment table must state row for row.
 .PHONY: check-floorplan check-floorplan-selftest flow-ci
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --flow flow \
+    --pins $(PIN_CONTRACT) --specification doc/plan.rst
+
 check-floorplan: $(FLOW_DIR)/6_stitch.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_stitch.def \
-	    --chains $(FLOW_DIR)/scan_chains.tsv --flow flow
+	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/6_stitch.def --chains $(FLOW_DIR)/scan_chains.tsv
 
 # A bank turned upside down must fail the check, and for that reason alone.
+# So must two bits of one bus that have changed places.
 check-floorplan-selftest: $(FLOW_DIR)/6_stitch.odb
 	sed -E '/^ *- g_bank_ram\\\[2\\\]\.u_bank_ram\.u_macro / s/ N ;$$/ FS ;/' \
 	    $(FLOW_DIR)/6_stitch.def > $(FLOW_DIR)/flipped_bank.def
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/flipped_bank.def \
-	    --chains $(FLOW_DIR)/scan_chains.tsv --flow flow > $(FLOW_DIR)/reports/flipped_bank.txt; \
+	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/flipped_bank.def \
+	    --chains $(FLOW_DIR)/scan_chains.tsv > $(FLOW_DIR)/reports/flipped_bank.txt; \
 	    test $$? -eq 1
 	grep 'MISS' $(FLOW_DIR)/reports/flipped_bank.txt
 	test "$$(grep -c MISS $(FLOW_DIR)/reports/flipped_bank.txt)" -eq 1
 	grep -q 'MISS g_bank_ram\[2\].u_bank_ram.u_macro has orientation FS, planned N' \
 	    $(FLOW_DIR)/reports/flipped_bank.txt
+	python3 scripts/swap_pins.py $(FLOW_DIR)/6_stitch.def 'point_data[20]' 'point_data[21]' \
+	    --out $(FLOW_DIR)/swapped_pins.def
+	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/swapped_pins.def \
+	    --chains $(FLOW_DIR)/scan_chains.tsv > $(FLOW_DIR)/reports/swapped_pins.txt; \
+	    test $$? -eq 1
+	grep 'MISS' $(FLOW_DIR)/reports/swapped_pins.txt
+	test "$$(grep -c MISS $(FLOW_DIR)/reports/swapped_pins.txt)" -eq 2
+	grep -q 'MISS pin point_data\[20\] (point out) is at 652.260 um, contract 650.58' \
+	    $(FLOW_DIR)/reports/swapped_pins.txt
+	grep -q 'MISS pin point_data\[21\] (point out) is at 650.580 um, contract 652.26' \
+	    $(FLOW_DIR)/reports/swapped_pins.txt
 
 # CONTINUOUS INTEGRATION
 # The flow through global placement and the stitched chains. Each stage

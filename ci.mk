@@ -54,5 +54,5 @@ ci-signoff-early: $(FLOW_DIR)/7_detail.odb
 own-checks: scan-shift xprop check-floorplan-layout exceptions exceptions-selftest check-views check-views-selftest
 
 check-floorplan-layout: $(CHECK_DEF) $(CHECK_CHAINS)
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --chains $(CHECK_CHAINS) --flow flow \
+	$(FLOORPLAN_CHECK) --def $(CHECK_DEF) --chains $(CHECK_CHAINS) \
 	    $(if $(filter %final.def,$(CHECK_DEF)),--routed)

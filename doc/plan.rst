@@ -477,7 +477,7 @@ Floorplan
 
 ::
 
-   north: ring_*  scan_*  mbist_*  clk  rst_n   (over the west column)
+   north: ring in, ring out, clocks, scan, BIST   (over the west column)
   +--------------------------------------------------------------------+
   | ray  c ray | ring node, reg file,  |      north strip             |
   | RAM0 o RAM1| BIST controller       |  bank 2 (R0)     bank 3 (R0)  |
@@ -501,6 +501,17 @@ a vertical interpolator channel. The ring node, register file, BIST controller
 and the north pins sit at the north end of the west column. The depth input,
 converter and projector run west to east into the mouth of the bank channel.
 
+The port registers stand beside their pins, each group in a placement region
+that its cells must keep to and other cells may share. P0's skid buffer and
+input register take a region 80 um deep that spans the depth pins and 16 um
+more each way. P5 and the drain's fill stage, whose output register and skid
+buffer drive the rectified pins, take a region 200 um deep at the east end of
+the bank channel that spans both output groups. Without the regions the
+placer left P0 about 360 um and P5 about 870 um inside the die, balanced
+between the pins and the logic that they serve. A region that held only the
+fill's output registers split the fill stage across the channel, and global
+routing then overflowed in the gap between banks 0 and 1.
+
 The keep-out is the south-east corner, a fifth of the width by a quarter of
 the height, with no cells, signal wires or grid straps. Its edges show free in
 the LEF.
@@ -509,6 +520,61 @@ Utilization is the standard cells of the placed netlist (scan flops in,
 before the clock tree and repair) plus the six RAMs, over the core less the
 keep-out. Sign-off's ``utilisation_pct`` counts the keep-out as core, so it
 reads about 2.5 points lower.
+
+Pin assignment
+~~~~~~~~~~~~~~
+
+Every signal pin has a fixed place, so that the phase-unwrap engine can abut
+the west edge pin for pin and the chip can plan the host buses into the east
+edge. The floorplan script places each pin from this table and the floorplan
+check holds the layout to it.
+
+Positions count from the die's south-west corner, along the edge: y on the
+west and east edges, x on the north edge. They lie on the technology's track
+grid, which starts at that corner, with 0.42 um on Metal3 (horizontal) and
+0.48 um on Metal4 (vertical). A pin is 0.20 um wide, the layer's width, and
+0.72 um long into the die, which gives the least area of 0.144 um2. Pins
+stand four tracks apart, 1.68 um on Metal3 and 1.92 um on Metal4, so a
+neighbour's router meets each pin on its own track with three free tracks
+between two pins for vias and jogs. Each row runs in the order given, a bus
+from bit 0, with its valid, sof, eol and ready after its top bit.
+
+=====================  =====  ======  ========  ========  =======  ==============================================================
+interface              edge   layer   first um  pitch um  last um  ports in order
+=====================  =====  ======  ========  ========  =======  ==============================================================
+depth in               west   Metal3  619.50    1.68      651.42   depth_data[0:15] depth_valid depth_sof depth_eol depth_ready
+point out              east   Metal3  616.98    1.68      702.66   point_data[0:47] point_valid point_sof point_eol point_ready
+rectified out          east   Metal3  712.74    1.68      744.66   rect_data[0:15] rect_valid rect_sof rect_eol rect_ready
+ring in                north  Metal4  398.40    1.92      429.12   ring_in_data[0:15] ring_in_valid
+ring out               north  Metal4  438.72    1.92      469.44   ring_out_data[0:15] ring_out_valid
+clocks and resets      north  Metal4  479.04    1.92      484.80   ring_clk ring_rst_n rst_n clk
+scan in                north  Metal4  494.40    1.92      507.84   scan_in[0:7]
+scan out and controls  north  Metal4  517.44    1.92      534.72   scan_out[0:7] scan_en scan_mode
+BIST                   north  Metal4  544.32    1.92      548.16   mbist_en mbist_done mbist_fail
+=====================  =====  ======  ========  ========  =======  ==============================================================
+
+The places follow the data flow.
+
+- The depth pins face the P0 skid buffer. They lie between the floor of the
+  bank channel (y 590.21) and the south edge of ray RAM 0 (y 680.40), centred
+  within one track of the middle (635.31), so the converter and projector run
+  straight east from P0 into the mouth of the bank channel.
+- The two output buses leave from the mouth of the bank channel, where P5 and
+  the drain's output register sit. The point bus, a gap of 10.08 um and the
+  rectified bus take 127.68 um, centred within one track on the channel
+  (590.21 to 771.12 um). That leaves 26.8 um to bank 1 and 26.5 um to bank 3.
+- The north groups take 149.76 um with gaps of 9.60 um (five pitches), centred
+  within one track over the corridor between ray RAM 1 (x 328.06) and bank 2
+  (x 617.76). From west to east they are ring in and ring out over the ring
+  node, the two clocks and their resets over the reset synchronizers and the
+  roots of both clock trees, the scan ports, and the BIST pins at the east end
+  toward the collars in the bank channel. The scan chains end at the north
+  end of their columns and are routed to the scan group from there.
+
+The contract file ``constraints/glasseye_ldc_pins.csv`` holds the same rows,
+and the floorplan check fails when the two differ. The chip must place the
+block with its south-west corner on its own Metal3 and Metal4 track grid, so
+that the pins stay on the tracks of its neighbours.
 
 Power
 -----

@@ -180,28 +180,71 @@ set ray_mouth_blockage [odb::dbBlockage_create $block \
 $ray_mouth_blockage setSoft
 
 # PINS
-# Depth in on the west edge below the ray RAMs, the outputs on the east edge
-# at the mouth of the bank channel, everything else on the north edge over
-# the middle of the west column, between the ray RAMs and the banks.
-proc port_names {patterns} {
-    return [lmap port [get_ports $patterns] {get_full_name $port}]
+# Every signal pin stands where the pin contract puts it: the depth input on
+# the west edge below the ray RAMs, in line with the bank channel, the outputs
+# on the east edge at the channel's mouth, and the north groups over the north
+# end of the west column. A row gives the centre of its first pin along the
+# edge, from the die's south-west corner, and the pitch to the next. Buses are
+# written as name[low:high] and run from bit low.
+set pin_contract [file dirname [info script]]/../constraints/glasseye_ldc_pins.csv
+set pin_length 0.72
+set pin_width 0.20
+
+proc contract_ports {field} {
+    set names {}
+    foreach word $field {
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> bus low high]} {
+            for {set bit $low} {$bit <= $high} {incr bit} {
+                lappend names "$bus\[$bit\]"
+            }
+        } else {
+            lappend names $word
+        }
+    }
+    return $names
 }
 
-proc span {low high} {
-    return "[ord::dbu_to_microns $low]-[ord::dbu_to_microns $high]"
+set die_right [ord::dbu_to_microns [$die xMax]]
+set die_top [ord::dbu_to_microns [$die yMax]]
+set contract_file [open $pin_contract]
+gets $contract_file
+set placed_ports {}
+while {[gets $contract_file line] >= 0} {
+    lassign [split $line ,] interface edge layer first pitch ports
+    set position $first
+    foreach name [contract_ports $ports] {
+        set port [get_ports -quiet $name]
+        if {[llength $port] != 1} {
+            error "the pin contract names $name, which is no port"
+        }
+        switch $edge {
+            west {
+                set location [list [expr {$pin_length / 2}] $position]
+                set size [list $pin_length $pin_width]
+            }
+            east {
+                set location [list [expr {$die_right - $pin_length / 2}] $position]
+                set size [list $pin_length $pin_width]
+            }
+            north {
+                set location [list $position [expr {$die_top - $pin_length / 2}]]
+                set size [list $pin_width $pin_length]
+            }
+            default {
+                error "interface $interface has edge $edge"
+            }
+        }
+        place_pin -pin_name [get_full_name $port] -layer $layer -location $location -pin_size $size
+        lappend placed_ports [get_full_name $port]
+        set position [expr {$position + $pitch}]
+    }
 }
+close $contract_file
 
-set channel_bottom [expr {$bank_low_bottom + $bank_height}]
-set channel_top $bank_high_bottom
-set north_left [expr {$ray_east_left + $ray_width + [microns 20]}]
-set north_right [expr {$bank_west_left - [microns 20]}]
-
-set_io_pin_constraint -region left:[span $channel_bottom [expr {$ray_bottom - [microns 20]}]] \
-    -pin_names [port_names {depth_*}]
-set_io_pin_constraint -region right:[span $channel_bottom $channel_top] \
-    -pin_names [port_names {point_* rect_*}]
-set_io_pin_constraint -region top:[span $north_left $north_right] \
-    -pin_names [port_names {ring_* scan_* mbist_* clk rst_n}]
-place_pins -hor_layers Metal3 -ver_layers Metal4
+set signal_ports [lsort [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]]
+if {[lsort $placed_ports] ne $signal_ports} {
+    error "the pin contract places [llength $placed_ports] ports of [llength $signal_ports]"
+}
+puts "placed [llength $placed_ports] pins from the pin contract"
 
 save_stage 2_floorplan

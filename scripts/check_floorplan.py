@@ -101,15 +101,26 @@ class Design:
             self.components[plain(name)] = (master, orient, Box(x, y, x + width, y + height))
 
         self.pins = {}
+        self.pin_shapes = {}
         for statement in statements(section(text, "PINS")):
             if re.search(r"\+ USE (POWER|GROUND)", statement):
                 continue
             name = plain(statement.split()[1])
-            layer = re.search(r"\+ LAYER (\S+)", statement)
-            place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", statement)
+            layer = re.search(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement)
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", statement)
             if not layer or not place:
                 raise ValueError(f"pin {name} is not placed")
-            self.pins[name] = (layer.group(1), float(place.group(1)) / self.dbu, float(place.group(2)) / self.dbu)
+            if place.group(3) != "N":
+                raise ValueError(f"pin {name} has orientation {place.group(3)}")
+            x, y = float(place.group(1)) / self.dbu, float(place.group(2)) / self.dbu
+            self.pins[name] = (layer.group(1), x, y)
+            x1, y1, x2, y2 = [float(value) / self.dbu for value in layer.groups()[1:]]
+            self.pin_shapes[name] = Box(x + x1, y + y1, x + x2, y + y2)
+
+        self.tracks = {}
+        for axis, start, count, step, layer in re.findall(
+                r"^TRACKS ([XY]) (\S+) DO (\d+) STEP (\S+) LAYER (\S+) ;", text, re.M):
+            self.tracks[(layer, axis)] = (float(start) / self.dbu, int(count), float(step) / self.dbu)
 
         self.placement_blockages = []
         self.layer_blockages = {}
@@ -164,7 +175,7 @@ class Check:
         return condition
 
 
-def check_placement(design, sizes, check, limit, routed):
+def check_placement(design, sizes, check, limit, routed, pin_contract=None):
     core_width = design.core.x2 - design.core.x1
     core_height = design.core.y2 - design.core.y1
     keepout = Box(design.core.x2 - core_width / 5, design.core.y1, design.core.x2, design.core.y1 + core_height / 4)
@@ -221,6 +232,9 @@ def check_placement(design, sizes, check, limit, routed):
             check.expect(y >= design.die.y2 - 1 and x < west_column,
                          f"pin {name} is not on the north edge over the west column")
 
+    if pin_contract is not None:
+        check_pin_contract(design, pin_contract, keepout, check)
+
     # UTILIZATION
     # The limit holds for the placed netlist; a routed layout also carries the
     # clock tree and repair, so its figure is only reported.
@@ -231,6 +245,132 @@ def check_placement(design, sizes, check, limit, routed):
           f"{(design.core.area() - keepout.area()) / 1e6:.3f} mm2 of core outside the keep-out)")
     if not routed:
         check.expect(utilization <= limit, f"utilization {utilization:.1f}% is over {limit:.1f}%")
+
+
+# PIN CONTRACT
+# Positions count along the edge from the die's south-west corner: y on the
+# west and east edges, x on the north edge. Each row names its ports in order,
+# a bus as name[low:high] from bit low.
+EDGE_AXES = {"west": "Y", "east": "Y", "north": "X"}
+PIN_WIDTH_UM = 0.20
+TOLERANCE_UM = 0.0005
+
+
+def contract_ports(field):
+    names = []
+    for word in field.split():
+        bus = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", word)
+        if bus:
+            names += [f"{bus.group(1)}[{bit}]" for bit in range(int(bus.group(2)), int(bus.group(3)) + 1)]
+        else:
+            names.append(word)
+    return names
+
+
+def read_pin_contract(path):
+    rows = []
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            rows.append({"interface": row["interface"], "edge": row["edge"], "layer": row["layer"],
+                         "first": float(row["first_um"]), "pitch": float(row["pitch_um"]),
+                         "ports": contract_ports(row["ports"]), "field": row["ports"]})
+    if not rows:
+        raise ValueError(f"the pin contract {path} has no rows")
+    return rows
+
+
+def read_specified_pins(path):
+    """Reads the pin assignment table of the specification's floorplan section."""
+    text = Path(path).read_text()
+    match = re.search(r"^Pin assignment\n~+\n(.*?)(?=^\S[^\n]*\n[-~=]+\n|\Z)", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"{path} has no pin assignment section")
+    table = re.search(r"^(=+(?:  +=+)+)\n(.*?)\n\1\n(.*?)\n\1$", match.group(1), re.S | re.M)
+    if not table:
+        raise ValueError(f"{path} has no pin assignment table")
+    rows = []
+    starts = [column.start() for column in re.finditer(r"=+", table.group(1))]
+    for line in table.group(3).splitlines():
+        cells = [line[start:end].strip() for start, end in zip(starts, starts[1:] + [None])]
+        rows.append(cells)
+    return rows
+
+
+def check_pin_contract(design, rows, keepout, check):
+    expected = {}
+    for row in rows:
+        edge, layer, axis = row["edge"], row["layer"], EDGE_AXES.get(row["edge"])
+        if not check.expect(axis is not None, f"interface {row['interface']} has edge {edge}"):
+            continue
+        track = design.tracks.get((layer, axis))
+        if not check.expect(track is not None, f"interface {row['interface']}: {layer} has no {axis} tracks"):
+            continue
+        start, count, step = track
+        steps = row["pitch"] / step
+        check.expect(abs(steps - round(steps)) < 1e-6 and round(steps) >= 2,
+                     f"interface {row['interface']}: pitch {row['pitch']} um is not two or more {layer} tracks")
+        for index, name in enumerate(row["ports"]):
+            position = row["first"] + index * row["pitch"]
+            on_track = (position - start) / step
+            check.expect(abs(on_track - round(on_track)) < 1e-6 and 0 <= round(on_track) < count,
+                         f"contract puts {name} at {position:.2f} um, off the {layer} tracks")
+            check.expect(name not in expected, f"the contract names {name} twice")
+            expected[name] = (row["interface"], edge, layer, position)
+
+    # Groups on one edge keep clear of each other by more than one pitch.
+    for edge in EDGE_AXES:
+        spans = sorted((row["first"], row["first"] + (len(row["ports"]) - 1) * row["pitch"], row)
+                       for row in rows if row["edge"] == edge)
+        for (_, low_end, low), (high_start, _, high) in zip(spans, spans[1:]):
+            gap = high_start - low_end
+            check.expect(gap > max(low["pitch"], high["pitch"]) + TOLERANCE_UM,
+                         f"interfaces {low['interface']} and {high['interface']} are {gap:.2f} um apart")
+
+    unlisted = sorted(set(design.pins) - set(expected))
+    check.expect(not unlisted, f"{len(unlisted)} pins are not in the contract, such as {unlisted[:3]}")
+    missing = sorted(set(expected) - set(design.pins))
+    check.expect(not missing, f"{len(missing)} contract ports have no pin, such as {missing[:3]}")
+
+    misplaced = {}
+    for name, (interface, edge, layer, position) in expected.items():
+        if name not in design.pins:
+            continue
+        shape = design.pin_shapes[name]
+        if edge == "west":
+            touches, along, width = abs(shape.x1 - design.die.x1) < TOLERANCE_UM, (shape.y1 + shape.y2) / 2, shape.y2 - shape.y1
+        elif edge == "east":
+            touches, along, width = abs(shape.x2 - design.die.x2) < TOLERANCE_UM, (shape.y1 + shape.y2) / 2, shape.y2 - shape.y1
+        else:
+            touches, along, width = abs(shape.y2 - design.die.y2) < TOLERANCE_UM, (shape.x1 + shape.x2) / 2, shape.x2 - shape.x1
+        problems = []
+        if design.pins[name][0] != layer:
+            problems.append(f"on {design.pins[name][0]}, contract {layer}")
+        if not touches:
+            problems.append(f"not at the {edge} edge")
+        if abs(along - position) > TOLERANCE_UM:
+            problems.append(f"at {along:.3f} um, contract {position:.2f}")
+        if abs(width - PIN_WIDTH_UM) > TOLERANCE_UM:
+            problems.append(f"{width:.3f} um wide")
+        if problems:
+            misplaced.setdefault(interface, []).append(name)
+            check.expect(False, f"pin {name} ({interface}) is {', '.join(problems)}")
+    for row in rows:
+        last = row["first"] + (len(row["ports"]) - 1) * row["pitch"]
+        state = "in order" if row["interface"] not in misplaced else f"{len(misplaced[row['interface']])} misplaced"
+        print(f"{row['interface']}: {len(row['ports'])} pins, {row['edge']} {row['layer']}, "
+              f"{row['first']:.2f} to {last:.2f} um at {row['pitch']:.2f} um, {state}")
+
+
+def check_specification(rows, specified, check):
+    """The specification's table and the contract file state the same rows."""
+    stated = [[row["interface"], row["edge"], row["layer"], f"{row['first']:.2f}", f"{row['pitch']:.2f}",
+               f"{row['first'] + (len(row['ports']) - 1) * row['pitch']:.2f}", row["field"]] for row in rows]
+    specified = [cells[:6] + [" ".join(cells[6:]).replace(",", "")] for cells in specified]
+    check.expect(len(specified) == len(stated),
+                 f"the specification lists {len(specified)} interfaces, the contract {len(stated)}")
+    for spec_row, contract_row in zip(specified, stated):
+        check.expect(spec_row == contract_row,
+                     f"the specification states {spec_row}, the contract {contract_row}")
 
 
 def check_chains(design, chains_path, check, routed):
@@ -305,6 +445,9 @@ def main():
     parser.add_argument("--flow", required=True)
     parser.add_argument("--utilization", type=float, default=PLANNED_UTILIZATION_PCT,
                         help="largest utilization in percent")
+    parser.add_argument("--pins", required=True, help="pin contract (CSV)")
+    parser.add_argument("--specification", required=True,
+                        help="the specification, whose floorplan section states the pin assignment")
     parser.add_argument("--routed", action="store_true",
                         help="a layout after the clock tree: utilization is reported, not held to the limit")
     arguments = parser.parse_args()
@@ -316,7 +459,9 @@ def main():
                             kit / f"sg13g2_sram/lef/{BANK_RAM}.lef"])
     design = Design(arguments.def_file, sizes)
     check = Check()
-    check_placement(design, sizes, check, arguments.utilization, arguments.routed)
+    pin_contract = read_pin_contract(arguments.pins)
+    check_specification(pin_contract, read_specified_pins(arguments.specification), check)
+    check_placement(design, sizes, check, arguments.utilization, arguments.routed, pin_contract)
     check_chains(design, arguments.chains, check, arguments.routed)
     check_settings(arguments.flow, check)
 

@@ -32,3 +32,23 @@ check-views-selftest: $(FLOW_DIR)/stamps/models.sha $(FLOW_DIR)/reports/port_tim
 	grep 'MISS' $(FLOW_DIR)/reports/both_corners.txt
 	test "$$(grep -c MISS $(FLOW_DIR)/reports/both_corners.txt)" -eq 2
 	test "$$(grep -c -E '^MISS both_corners_fast (clk|ring_clk): period of ' $(FLOW_DIR)/reports/both_corners.txt)" -eq 2
+
+# INTERFACE SLACK
+# The worst setup and hold of each pin-contract interface on the routed
+# layout, one session a corner and mode, with the scan controls held as
+# sign-off holds them.
+.PHONY: interface-slack
+slack_stems := $(foreach corner,$(MODEL_CORNERS),$(VIEW_MODES:%=%_$(corner)))
+
+$(FLOW_DIR)/reports/interface_slack_%.tsv: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.slow.spef \
+        $(FLOW_DIR)/final.fast.spef $(PIN_CONTRACT) $(SDC_FILE) scripts/interface_slack.tcl
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	@SDC_MODE=$(call model_mode,$*) SDC_HOLD_CONTROLS=1 CORNER=$(call model_corner,$*) \
+	    $(LAYPNR) -log $(FLOW_DIR)/logs/interface_slack_$*.log scripts/interface_slack.tcl > /dev/null \
+	    || { tail -5 $(FLOW_DIR)/logs/interface_slack_$*.log; exit 1; }
+	@grep -P '^interface\t|\t(slow|fast)\t' $(FLOW_DIR)/logs/interface_slack_$*.log > $@
+	@test "$$(grep -c -P '\t(slow|fast)\t' $@)" -eq "$$(wc -l < $(PIN_CONTRACT))"
+
+interface-slack: $(slack_stems:%=$(FLOW_DIR)/reports/interface_slack_%.tsv)
+	@awk 'FNR > 1 || NR == 1' $^ > $(FLOW_DIR)/reports/interface_slack.tsv
+	@column -t -s "$$(printf '\t')" $(FLOW_DIR)/reports/interface_slack.tsv

@@ -8,7 +8,7 @@ CI_STEPS := ci-model ci-cases ci-signoff flow-ci equivalence ci-signoff-early \
             check-floorplan check-floorplan-selftest scan-shift xprop \
             equivalence-selftest scan-shift-selftest xprop-selftest
 
-.PHONY: ci own-checks ci-model ci-cases ci-signoff ci-signoff-early check-floorplan-layout
+.PHONY: ci own-checks ci-model ci-cases ci-signoff ci-signoff-early check-floorplan-layout check-abstract-selftest
 
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever the one before it gave, in a make of its own with
@@ -51,8 +51,26 @@ ci-signoff-early: $(FLOW_DIR)/7_detail.odb
 # (or CHECK_NETLIST) and CHECK_DEF for another layout than the stitched one.
 # The exception accounting reads extracted wires, so it takes final.odb
 # unless CHECK_LAYOUT is given.
-own-checks: scan-shift xprop check-floorplan-layout exceptions exceptions-selftest check-views check-views-selftest
+own-checks: scan-shift xprop check-floorplan-layout check-abstract-selftest exceptions exceptions-selftest \
+            check-views check-views-selftest
 
-check-floorplan-layout: $(CHECK_DEF) $(CHECK_CHAINS)
+# The routed layout's abstract is held to the pin contract as well.
+ABSTRACT := $(VIEWS_DIR)/glasseye_ldc.lef
+routed_check = $(filter %final.def,$(CHECK_DEF))
+
+check-floorplan-layout: $(CHECK_DEF) $(CHECK_CHAINS) $(if $(routed_check),$(ABSTRACT))
 	$(FLOORPLAN_CHECK) --def $(CHECK_DEF) --chains $(CHECK_CHAINS) \
-	    $(if $(filter %final.def,$(CHECK_DEF)),--routed)
+	    $(if $(routed_check),--routed --lef $(ABSTRACT))
+
+# Two bits of one bus that change places in the abstract must fail the check,
+# and for that reason alone.
+check-abstract-selftest: $(FLOW_DIR)/final.def $(CHECK_CHAINS) $(ABSTRACT)
+	python3 scripts/swap_pins.py $(ABSTRACT) 'rect_data[2]' 'rect_data[9]' --out $(FLOW_DIR)/swapped_pins.lef
+	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/final.def --chains $(CHECK_CHAINS) --routed \
+	    --lef $(FLOW_DIR)/swapped_pins.lef > $(FLOW_DIR)/reports/swapped_abstract_pins.txt; test $$? -eq 1
+	grep 'MISS' $(FLOW_DIR)/reports/swapped_abstract_pins.txt
+	test "$$(grep -c MISS $(FLOW_DIR)/reports/swapped_abstract_pins.txt)" -eq 2
+	grep -q 'MISS abstract pin rect_data\[2\] (rectified out) is at 727.860 um, contract 716.10' \
+	    $(FLOW_DIR)/reports/swapped_abstract_pins.txt
+	grep -q 'MISS abstract pin rect_data\[9\] (rectified out) is at 716.100 um, contract 727.86' \
+	    $(FLOW_DIR)/reports/swapped_abstract_pins.txt

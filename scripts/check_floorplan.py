@@ -165,6 +165,31 @@ class Design:
         return Box(min(xs), min(ys), max(xs), max(ys))
 
 
+class Abstract:
+    """The signal pins of the block's LEF abstract, on the layout's tracks."""
+
+    def __init__(self, path, tracks):
+        text = Path(path).read_text()
+        size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M)
+        if not size:
+            raise ValueError(f"{path} gives no SIZE")
+        self.die = Box(0.0, 0.0, float(size.group(1)), float(size.group(2)))
+        self.tracks = tracks
+        self.pins = {}
+        self.pin_shapes = {}
+        for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M):
+            name, body = match.groups()
+            if re.search(r"USE (POWER|GROUND)", body):
+                continue
+            shapes = re.findall(r"LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", body)
+            if len(shapes) != 1:
+                raise ValueError(f"abstract pin {name} has {len(shapes)} shapes")
+            layer, *corners = shapes[0]
+            box = Box(*[float(value) for value in corners])
+            self.pins[plain(name)] = (layer, (box.x1 + box.x2) / 2, (box.y1 + box.y2) / 2)
+            self.pin_shapes[plain(name)] = box
+
+
 class Check:
     def __init__(self):
         self.misses = []
@@ -296,7 +321,7 @@ def read_specified_pins(path):
     return rows
 
 
-def check_pin_contract(design, rows, keepout, check):
+def check_pin_contract(design, rows, keepout, check, view="pin"):
     expected = {}
     for row in rows:
         edge, layer, axis = row["edge"], row["layer"], EDGE_AXES.get(row["edge"])
@@ -327,9 +352,9 @@ def check_pin_contract(design, rows, keepout, check):
                          f"interfaces {low['interface']} and {high['interface']} are {gap:.2f} um apart")
 
     unlisted = sorted(set(design.pins) - set(expected))
-    check.expect(not unlisted, f"{len(unlisted)} pins are not in the contract, such as {unlisted[:3]}")
+    check.expect(not unlisted, f"{len(unlisted)} {view}s are not in the contract, such as {unlisted[:3]}")
     missing = sorted(set(expected) - set(design.pins))
-    check.expect(not missing, f"{len(missing)} contract ports have no pin, such as {missing[:3]}")
+    check.expect(not missing, f"{len(missing)} contract ports have no {view}, such as {missing[:3]}")
 
     misplaced = {}
     for name, (interface, edge, layer, position) in expected.items():
@@ -353,11 +378,11 @@ def check_pin_contract(design, rows, keepout, check):
             problems.append(f"{width:.3f} um wide")
         if problems:
             misplaced.setdefault(interface, []).append(name)
-            check.expect(False, f"pin {name} ({interface}) is {', '.join(problems)}")
+            check.expect(False, f"{view} {name} ({interface}) is {', '.join(problems)}")
     for row in rows:
         last = row["first"] + (len(row["ports"]) - 1) * row["pitch"]
         state = "in order" if row["interface"] not in misplaced else f"{len(misplaced[row['interface']])} misplaced"
-        print(f"{row['interface']}: {len(row['ports'])} pins, {row['edge']} {row['layer']}, "
+        print(f"{row['interface']}: {len(row['ports'])} {view}s, {row['edge']} {row['layer']}, "
               f"{row['first']:.2f} to {last:.2f} um at {row['pitch']:.2f} um, {state}")
 
 
@@ -448,6 +473,7 @@ def main():
     parser.add_argument("--pins", required=True, help="pin contract (CSV)")
     parser.add_argument("--specification", required=True,
                         help="the specification, whose floorplan section states the pin assignment")
+    parser.add_argument("--lef", help="the block's abstract, whose pins are held to the contract too")
     parser.add_argument("--routed", action="store_true",
                         help="a layout after the clock tree: utilization is reported, not held to the limit")
     arguments = parser.parse_args()
@@ -462,6 +488,11 @@ def main():
     pin_contract = read_pin_contract(arguments.pins)
     check_specification(pin_contract, read_specified_pins(arguments.specification), check)
     check_placement(design, sizes, check, arguments.utilization, arguments.routed, pin_contract)
+    if arguments.lef:
+        abstract = Abstract(arguments.lef, design.tracks)
+        check.expect(abs(abstract.die.x2 - design.die.x2) < TOLERANCE_UM and abs(abstract.die.y2 - design.die.y2) < TOLERANCE_UM,
+                     f"the abstract is {abstract.die.x2} x {abstract.die.y2} um")
+        check_pin_contract(abstract, pin_contract, None, check, view="abstract pin")
     check_chains(design, arguments.chains, check, arguments.routed)
     check_settings(arguments.flow, check)
 

@@ -7,7 +7,7 @@ from pathlib import Path
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes a copy of a DEF with the places of two pins exchanged.")
+    parser = argparse.ArgumentParser(description="Writes a copy of a DEF or LEF with the places of two pins exchanged.")
     parser.add_argument("def_file")
     parser.add_argument("first")
     parser.add_argument("second")
@@ -17,7 +17,10 @@ def main():
     text = Path(arguments.def_file).read_text()
     places = {}
     for name in (arguments.first, arguments.second):
-        pattern = rf"(^\s*- {re.escape(name)} \+ NET .*?\+ (?:PLACED|FIXED) )(\( \S+ \S+ \))"
+        if arguments.def_file.endswith(".lef"):
+            pattern = rf"(^  PIN {re.escape(name)}\n.*?RECT\s+)(\S+ \S+ \S+ \S+)"
+        else:
+            pattern = rf"(^\s*- {re.escape(name)} \+ NET .*?\+ (?:PLACED|FIXED) )(\( \S+ \S+ \))"
         match = re.search(pattern, text, re.S | re.M)
         if not match:
             print(f"pin {name} has no place in {arguments.def_file}")

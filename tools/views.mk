@@ -52,3 +52,21 @@ $(FLOW_DIR)/reports/interface_slack_%.tsv: $(FLOW_DIR)/final.odb $(FLOW_DIR)/fin
 interface-slack: $(slack_stems:%=$(FLOW_DIR)/reports/interface_slack_%.tsv)
 	@awk 'FNR > 1 || NR == 1' $^ > $(FLOW_DIR)/reports/interface_slack.tsv
 	@column -t -s "$$(printf '\t')" $(FLOW_DIR)/reports/interface_slack.tsv
+
+# CLOCK INSERTION
+# Clock arrivals at the port registers, the RAMs and every register, in func
+# mode, one session a corner.
+.PHONY: clock-insertion
+
+$(FLOW_DIR)/reports/clock_insertion_%.tsv: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.slow.spef \
+        $(FLOW_DIR)/final.fast.spef $(SDC_FILE) scripts/clock_insertion.tcl
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	@SDC_MODE=func SDC_HOLD_CONTROLS=1 CORNER=$* \
+	    $(LAYPNR) -log $(FLOW_DIR)/logs/clock_insertion_$*.log scripts/clock_insertion.tcl > /dev/null \
+	    || { tail -5 $(FLOW_DIR)/logs/clock_insertion_$*.log; exit 1; }
+	@grep -P '^sinks\t|\t(clk|ring_clk)\t' $(FLOW_DIR)/logs/clock_insertion_$*.log > $@
+	@test "$$(grep -c -P '\t(clk|ring_clk)\t' $@)" -eq 9
+
+clock-insertion: $(MODEL_CORNERS:%=$(FLOW_DIR)/reports/clock_insertion_%.tsv)
+	@for corner in $(MODEL_CORNERS); do echo "$$corner"; \
+	    column -t -s "$$(printf '\t')" $(FLOW_DIR)/reports/clock_insertion_$$corner.tsv; done

@@ -10,9 +10,8 @@ memory BIST. It is signed off in three modes, ``func``, ``mbist`` and
 description, and the floorplan and formats in the specification.
 
 Each figure names its source. Figures that we read off the routed layout of
-the flow (``make layout`` on commit fcaf422, the layout that the run record
-"Sign-off on the Metal5 mesh" signs off) say so, and sign-off figures come
-from that run record. Positions are in um from the die's
+the flow (``make layout`` on commit c7f6c62, release 1.1, run record "Pin
+contract") say so, and sign-off figures come from that run record. Positions are in um from the die's
 south-west corner, which is also the origin of the LEF and the GDS.
 
 Views
@@ -65,10 +64,11 @@ own capacitance (up to 2.9 ps), and the model timing each edge alone
 where flat timing keeps the worse slew at a merge (up to 3.0 ps), so the
 tolerance is 5 ps. A model from the wrong corner or with a lost derate is
 off by 50 ps or more. Each clock's least period is also compared, within
-5%: the model's ``ring_clk`` period reads 1.3% over the flat figure for a
-reason we did not find, and a fast model written with both corners loaded,
-which takes the slow periods, is off by more than 100%. On this layout every
-figure is within 3.3 ps (``make check-views``).
+5%: the model's ``ring_clk`` period read 1.3% over the flat figure on the
+1.0 layout and reads 0.1% to 0.2% over on this one, for a reason we did not
+find, and a fast model written with both corners loaded, which takes the
+slow periods, is off by more than 100%. On this layout every figure is
+within 1.8 ps (``make check-views``).
 
 Outline
 -------
@@ -102,54 +102,49 @@ RAM  instance                              orient  x (um)                y (um)
 Pins
 ----
 
-Every signal pin is 0.20 um wide and reaches 0.72 um into the die. Pins on
-the west and east edges are on Metal3 and those on the north edge on
-Metal4, at least two tracks apart (0.84 um on Metal3, 0.96 um on Metal4).
-The positions below are pin centres along the edge, y on the west and east
-edges and x on the north edge, read from the routed layout of the flow. A
-bus spans the range given, but its bits are not in index order and other
-pins sit among them, so the LEF should be taken for each bit.
+Every signal pin has the place that the specification's pin contract gives
+it (section "Pin assignment"), and the floorplan check holds the layout and
+the LEF to it. A pin is 0.20 um wide and reaches 0.72 um into the die. Pins
+on the west and east edges are on Metal3 and those on the north edge on
+Metal4. Positions are pin centres along the edge, y on the west and east
+edges and x on the north edge, on the technology's track grid from the
+die's south-west corner (0.42 um on Metal3, 0.48 um on Metal4). Each group
+runs in the order listed, a bus from bit 0, at the pitch given, so the
+position of a pin is the group's first position plus its index in the group
+times the pitch.
 
-=======================  =====  =========  ==================  ============  ==============
-pins                     edge   layer      position (um)       clock         reset
-=======================  =====  =========  ==================  ============  ==============
-``depth_data[15:0]``     west   Metal3     y 590.94 to 603.54  ``clk``       ``rst_n``
-``depth_eol``            west   Metal3     y 604.38            ``clk``       ``rst_n``
-``depth_ready``          west   Metal3     y 605.22            ``clk``       ``rst_n``
-``depth_sof``            west   Metal3     y 606.06            ``clk``       ``rst_n``
-``depth_valid``          west   Metal3     y 606.90            ``clk``       ``rst_n``
-``point_data[47:0]``     east   Metal3     y 605.22 to 715.26  ``clk``       ``rst_n``
-``point_eol``            east   Metal3     y 606.06            ``clk``       ``rst_n``
-``point_valid``          east   Metal3     y 614.46            ``clk``       ``rst_n``
-``point_ready``          east   Metal3     y 615.30            ``clk``       ``rst_n``
-``point_sof``            east   Metal3     y 622.02            ``clk``       ``rst_n``
-``rect_valid``           east   Metal3     y 664.86            ``clk``       ``rst_n``
-``rect_ready``           east   Metal3     y 666.54            ``clk``       ``rst_n``
-``rect_data[15:0]``      east   Metal3     y 671.58 to 730.38  ``clk``       ``rst_n``
-``rect_eol``             east   Metal3     y 674.94            ``clk``       ``rst_n``
-``rect_sof``             east   Metal3     y 692.58            ``clk``       ``rst_n``
-``scan_in[7:0]``         north  Metal4     x 348.96 to 355.68  see Scan      --
-``ring_in_data[15:0]``   north  Metal4     x 363.36 to 449.76  ``ring_clk``  ``ring_rst_n``
-``mbist_en``             north  Metal4     x 370.08            asynchronous  ``rst_n``
-``mbist_done``           north  Metal4     x 405.60            ``clk``       ``rst_n``
-``mbist_fail``           north  Metal4     x 425.76            ``clk``       ``rst_n``
-``ring_in_valid``        north  Metal4     x 454.56            ``ring_clk``  ``ring_rst_n``
-``ring_out_valid``       north  Metal4     x 471.84            ``ring_clk``  ``ring_rst_n``
-``ring_rst_n``           north  Metal4     x 495.84            asynchronous  --
-``scan_mode``            north  Metal4     x 496.80            static        --
-``rst_n``                north  Metal4     x 497.76            asynchronous  --
-``ring_clk``             north  Metal4     x 510.24            --            --
-``scan_en``              north  Metal4     x 538.08            ``clk`` in    --
-                                                               shift
-``clk``                  north  Metal4     x 539.04            --            --
-``scan_out[7:0]``        north  Metal4     x 575.52 to 588.00  see Scan      --
-``ring_out_data[15:0]``  north  Metal4     x 576.48 to 597.60  ``ring_clk``  ``ring_rst_n``
-``VDD``                  top    TopMetal1  27 straps, x 30.08  --            --
-                                           to 1,995.68
-``VSS``                  top    TopMetal1  26 straps, x 67.88  --            --
-                                           to 1,957.88, and
-                                           one at 1,326.32
-=======================  =====  =========  ==================  ============  ==============
+=====================================================  =====  ======  ========  ========  =====  ============  ==============
+pins, in order                                         edge   layer   first     last      pitch  clock         reset
+=====================================================  =====  ======  ========  ========  =====  ============  ==============
+``depth_data[0:15]``, ``depth_valid``, ``depth_sof``,  west   Metal3  y 619.50  y 651.42  1.68   ``clk``       ``rst_n``
+``depth_eol``, ``depth_ready``
+``point_data[0:47]``, ``point_valid``, ``point_sof``,  east   Metal3  y 616.98  y 702.66  1.68   ``clk``       ``rst_n``
+``point_eol``, ``point_ready``
+``rect_data[0:15]``, ``rect_valid``, ``rect_sof``,     east   Metal3  y 712.74  y 744.66  1.68   ``clk``       ``rst_n``
+``rect_eol``, ``rect_ready``
+``ring_in_data[0:15]``, ``ring_in_valid``              north  Metal4  x 398.40  x 429.12  1.92   ``ring_clk``  ``ring_rst_n``
+``ring_out_data[0:15]``, ``ring_out_valid``            north  Metal4  x 438.72  x 469.44  1.92   ``ring_clk``  ``ring_rst_n``
+``ring_clk``, ``ring_rst_n``, ``rst_n``, ``clk``       north  Metal4  x 479.04  x 484.80  1.92   --            --
+``scan_in[0:7]``                                       north  Metal4  x 494.40  x 507.84  1.92   see Scan      --
+``scan_out[0:7]``, ``scan_en``, ``scan_mode``          north  Metal4  x 517.44  x 534.72  1.92   see Scan      --
+``mbist_en``, ``mbist_done``, ``mbist_fail``           north  Metal4  x 544.32  x 548.16  1.92   see below     ``rst_n``
+=====================================================  =====  ======  ========  ========  =====  ============  ==============
+
+The supply pins are TopMetal1 straps (see Power grid). ``ring_rst_n`` and
+``rst_n`` are asynchronous, ``scan_mode`` is static and
+``scan_en`` is timed on ``clk`` in shift. ``mbist_en`` is asynchronous and
+``mbist_done`` and ``mbist_fail`` are on ``clk``. The gaps between groups
+are 10.08 um on the east edge and 9.60 um on the north edge, centre to
+centre.
+
+Every signal pin moved from release 1.0, whose pins the pin placer had
+ordered for wire length, out of index order and with groups mixed. The
+edges and layers are unchanged. The depth pins moved about 35 um north, the
+outputs now fill the middle 128 um of the bank channel's mouth, and the
+north pins run in groups from 398 to 548 um where 1.0 spread them from
+349 to 598 um. The chip must replace the 1.0 abstract, and a neighbour
+that abuts the west edge meets the depth pins one for one when its own
+corner lies on the same Metal3 track grid.
 
 Power grid
 ----------
@@ -211,7 +206,7 @@ Clocks and resets
 -----------------
 
 The chip's clock tree must balance against the insertion delay inside the
-block. We measured it with the router's timer on the routed layout of the
+block. We measured it with ``make clock-insertion`` on the routed layout of the
 flow, in func mode, at the slow corner (1.08 V, 125 C) and the fast corner
 (1.32 V, cells -40 C, RAMs -55 C), one corner a session with its own
 parasitics.
@@ -223,15 +218,15 @@ an input port or drive an output port.
 ===================================  ============  =====  ===============================  ===============================
 sinks                                clock         pins   slow: min, mean, max (ns)        fast: min, mean, max (ns)
 ===================================  ============  =====  ===============================  ===============================
-port registers, ``depth_*``          ``clk``       87     1.519, 1.527, 1.536              0.630, 0.634, 0.638
-port registers, ``point_*``          ``clk``       52     1.538, 1.641, 1.646              0.638, 0.672, 0.674
-port registers, ``rect_*``           ``clk``       38     1.596, 1.599, 1.603              0.651, 0.652, 0.653
-port registers, BIST status          ``clk``       2      1.532, 1.533, 1.534              0.629, 0.632, 0.635
-port registers, all                  ``clk``       179    1.519, 1.576, 1.646              0.629, 0.649, 0.674
-RAM ``CLK`` and ``BIST_CLK`` pins    ``clk``       20     1.491, 1.506, 1.522              0.610, 0.621, 0.632
-every register                       ``clk``       4,196  1.469, 1.562, 1.657              0.606, 0.642, 0.681
-port registers, ``ring_*``           ``ring_clk``  34     0.550, 0.556, 0.560              0.223, 0.226, 0.229
-every register                       ``ring_clk``  501    0.547, 0.555, 0.563              0.222, 0.226, 0.229
+port registers, ``depth_*``          ``clk``       87     1.474, 1.499, 1.546              0.608, 0.621, 0.636
+port registers, ``point_*``          ``clk``       52     1.577, 1.584, 1.612              0.639, 0.642, 0.659
+port registers, ``rect_*``           ``clk``       38     1.527, 1.603, 1.617              0.628, 0.656, 0.661
+port registers, BIST status          ``clk``       2      1.439, 1.467, 1.494              0.598, 0.609, 0.620
+port registers, all                  ``clk``       179    1.439, 1.545, 1.617              0.598, 0.634, 0.661
+RAM ``CLK`` and ``BIST_CLK`` pins    ``clk``       20     1.369, 1.400, 1.411              0.557, 0.569, 0.577
+every register                       ``clk``       4,196  1.388, 1.509, 1.630              0.567, 0.624, 0.666
+port registers, ``ring_*``           ``ring_clk``  34     0.508, 0.512, 0.516              0.209, 0.211, 0.216
+every register                       ``ring_clk``  501    0.507, 0.513, 0.525              0.209, 0.213, 0.219
 ===================================  ============  =====  ===============================  ===============================
 
 Both resets assert asynchronously and release through a two-flop
@@ -257,38 +252,38 @@ every port in ``scan_shift``        16 ns in and out of the 40 ns period
 ==================================  ======================================================
 
 Budgets count from the clock edge at the register whose arrival lies
-nearest the mean of every register on that clock (``clk`` 1.562 ns slow and
-0.642 ns fast, ``ring_clk`` 0.555 ns and 0.226 ns, from the table above).
+nearest the mean of every register on that clock (``clk`` 1.509 ns slow and
+0.624 ns fast, ``ring_clk`` 0.513 ns and 0.213 ns, from the table above).
 Inputs are timed as driven by ``sg13g2_buf_4`` and outputs with a 20 fF load
 (10 fF on ``depth_ready`` outside shift). Every output is driven from a
 register. Sign-off meets every budget at the slow, typical and fast corners
-in all three modes (run record "Sign-off on the Metal5 mesh").
+in all three modes (run record "Pin contract").
 
 Power
 -----
 
 Sign-off measured power on the bench's ``workload`` run at the typical
 corner (1.20 V, 25 C), in func mode with ``clk`` at 8.70 ns and
-``ring_clk`` at 20 ns (run record "Sign-off on the Metal5 mesh"). The
-activity comes from a simulation without cell delays, so glitch power is
-left out.
+``ring_clk`` at 20 ns (run record "Pin contract"). The activity comes from
+a simulation without cell delays, so glitch power is left out.
 
 =========  ========  ===================  ========
 kind       power     group                power
 =========  ========  ===================  ========
-internal   26.96 mW  clock network        8.76 mW
-switching  8.47 mW   registers            18.27 mW
-leakage    8.9 uW    combinational cells  4.53 mW
-total      35.43 mW  RAMs                 3.88 mW
+internal   26.90 mW  clock network        8.75 mW
+switching  8.47 mW   registers            18.20 mW
+leakage    8.8 uW    combinational cells  4.55 mW
+total      35.38 mW  RAMs                 3.89 mW
 =========  ========  ===================  ========
 
 The total draws 29.5 mA at 1.20 V. The static IR-drop limit of 3% per rail
-(36 mV) is the block's share. The same run measured 0.186% (2.23 mV) on
-VDD and 0.167% (2.00 mV) on VSS, with ideal supplies on the block's own
-27 VDD and 28 VSS TopMetal1 pin shapes. The worst points are ``clk`` tree
-buffers in the bank channel (VDD, at 999.8, 756.5 um) and just north of
-it (VSS, at 886.3, 1,009.7 um). The chip's drop to those pins adds to
-the block's, so the chip grid must be sized for its own share on top.
+(36 mV) is the block's share. The same run measured 0.14% (1.73 mV) on
+VDD and 0.16% (1.92 mV) on VSS, with ideal supplies on the block's own
+27 VDD and 28 VSS TopMetal1 pin shapes. The worst points of both rails lie
+in the gap between banks 2 and 3, which no Metal5 strap crosses (VDD at
+1,319.0, 937.4 um and VSS at 1,322.9, 872.8 um). The chip's drop to the
+block's pins adds to the block's, so the chip grid must be sized for its
+own share on top.
 
 Scan
 ----
@@ -341,7 +336,7 @@ synchronizer takes 2 cycles, the controller's start 1, and the wait before
 the RAMs' BIST_EN rises 3. March C- takes 20,480 (4 passes of 10 operations
 on 512 addresses), and the last reads take 4 more to reach the fail bits.
 The bench's ``bist`` test reports the same 20,490 cycles in sign-off's RTL
-and gate-level runs (run record "Sign-off on the Metal5 mesh").
+and gate-level runs (run record "Pin contract").
 
 ``mbist_fail`` is the OR of the six sticky fail bits, one register later,
 and is valid during the run too. A failing RAM is found by reading
@@ -375,8 +370,8 @@ These were not checked at the block and fall to the chip.
   wires and straps cover about 11% of the die (routed layout of the flow),
   so Metal5 in particular needs fill.
 - DRC and LVS inside the RAMs. Sign-off treats both RAM masters as black
-  boxes and checks only their edges and pins (run record "Sign-off on the
-  Metal5 mesh"). The RAMs' own layout is the kit's.
+  boxes and checks only their edges and pins (run record "Pin
+  contract"). The RAMs' own layout is the kit's.
 - The drop on the chip's own grid. The block's figure is fed at its own
   TopMetal1 pins, so the drop from the chip's supply to those pins is not
   in it.

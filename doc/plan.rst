@@ -507,7 +507,7 @@ input register take a region 80 um deep that spans the depth pins and 16 um
 more each way. P5 and the drain's fill stage, whose output register and skid
 buffer drive the rectified pins, take a region 200 um deep at the east end of
 the bank channel that spans both output groups. Without the regions the
-placer left P0 about 360 um and P5 about 870 um inside the die, balanced
+placer left P0's port registers about 300 um and P5 about 870 um inside the die, balanced
 between the pins and the logic that they serve. A region that held only the
 fill's output registers split the fill stage across the channel, and global
 routing then overflowed in the gap between banks 0 and 1.

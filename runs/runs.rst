@@ -160,3 +160,33 @@ figure.
      - 0
      - 579,554
      - Release 1.0
+   * - pins from the contract, no port register regions
+     - not committed
+     - ECO round
+     - +0.670
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - --
+     - Pin contract
+   * - regions for P0, P5 and the fill's output registers only
+     - not committed
+     - global route (failed, 8 edges over)
+     - +0.794
+     - 0
+     - +0.100
+     - 8 edges
+     - --
+     - --
+     - Pin contract
+   * - pin contract, whole fill stage in the east region
+     - c7f6c62
+     - sign-off (PASS)
+     - +0.686
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 576,830
+     - Pin contract

@@ -41,7 +41,7 @@ the check of the four timing models against flat timing (580 and 578
 figures, no miss) and its self-test. ``runs/signoff.csv`` holds the
 recorded figures.
 
-.. image:: ../doc/images/routed.png
+.. image:: ../doc/images/routed_mesh.png
    :width: 600
 
 Figures

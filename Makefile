@@ -37,7 +37,7 @@ place_inputs := $(FLOW_DIR)/4_pdn.odb $(SDC_FILE) flow/common.tcl flow/place_glo
 stitch_inputs := $(FLOW_DIR)/5_place.odb $(SDC_FILE) flow/common.tcl flow/scan_stitch.tcl
 detail_inputs := $(FLOW_DIR)/6_stitch.odb $(SDC_FILE) flow/common.tcl flow/place_detail.tcl
 cts_inputs := $(FLOW_DIR)/7_detail.odb $(SDC_FILE) flow/common.tcl flow/cts.tcl
-groute_inputs := $(FLOW_DIR)/8_cts.odb $(SDC_FILE) flow/common.tcl flow/route_global.tcl
+groute_inputs := $(FLOW_DIR)/8_cts.odb $(SDC_FILE) $(PIN_CONTRACT) flow/common.tcl flow/route_global.tcl
 droute_inputs := $(FLOW_DIR)/9_groute.odb $(SDC_FILE) flow/common.tcl flow/route_detail.tcl
 eco_inputs := $(FLOW_DIR)/10_route.odb $(SDC_FILE) flow/common.tcl flow/eco.tcl
 gds_inputs := $(FLOW_DIR)/final.def flow/merge_gds.py
@@ -161,25 +161,25 @@ FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --flow flow \
 check-floorplan: $(FLOW_DIR)/6_stitch.odb
 	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/6_stitch.def --chains $(FLOW_DIR)/scan_chains.tsv
 
+# A self-test runs the check on a bad input, which must fail with exactly
+# the given number of misses: arguments, report, count of misses.
+define floorplan_must_fail
+	$(FLOORPLAN_CHECK) $(1) > $(2); test $$? -eq 1
+	grep 'MISS' $(2)
+	test "$$(grep -c MISS $(2))" -eq $(3)
+endef
+
 # A bank turned upside down must fail the check, and for that reason alone.
 # So must two bits of one bus that have changed places.
 check-floorplan-selftest: $(FLOW_DIR)/6_stitch.odb
 	sed -E '/^ *- g_bank_ram\\\[2\\\]\.u_bank_ram\.u_macro / s/ N ;$$/ FS ;/' \
 	    $(FLOW_DIR)/6_stitch.def > $(FLOW_DIR)/flipped_bank.def
-	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/flipped_bank.def \
-	    --chains $(FLOW_DIR)/scan_chains.tsv > $(FLOW_DIR)/reports/flipped_bank.txt; \
-	    test $$? -eq 1
-	grep 'MISS' $(FLOW_DIR)/reports/flipped_bank.txt
-	test "$$(grep -c MISS $(FLOW_DIR)/reports/flipped_bank.txt)" -eq 1
+	$(call floorplan_must_fail,--def $(FLOW_DIR)/flipped_bank.def --chains $(FLOW_DIR)/scan_chains.tsv,$(FLOW_DIR)/reports/flipped_bank.txt,1)
 	grep -q 'MISS g_bank_ram\[2\].u_bank_ram.u_macro has orientation FS, planned N' \
 	    $(FLOW_DIR)/reports/flipped_bank.txt
 	python3 scripts/swap_pins.py $(FLOW_DIR)/6_stitch.def 'point_data[20]' 'point_data[21]' \
 	    --out $(FLOW_DIR)/swapped_pins.def
-	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/swapped_pins.def \
-	    --chains $(FLOW_DIR)/scan_chains.tsv > $(FLOW_DIR)/reports/swapped_pins.txt; \
-	    test $$? -eq 1
-	grep 'MISS' $(FLOW_DIR)/reports/swapped_pins.txt
-	test "$$(grep -c MISS $(FLOW_DIR)/reports/swapped_pins.txt)" -eq 2
+	$(call floorplan_must_fail,--def $(FLOW_DIR)/swapped_pins.def --chains $(FLOW_DIR)/scan_chains.tsv,$(FLOW_DIR)/reports/swapped_pins.txt,2)
 	grep -q 'MISS pin point_data\[20\] (point out) is at 652.260 um, contract 650.58' \
 	    $(FLOW_DIR)/reports/swapped_pins.txt
 	grep -q 'MISS pin point_data\[21\] (point out) is at 650.580 um, contract 652.26' \

@@ -9,6 +9,7 @@ CI_STEPS := ci-model ci-cases ci-signoff flow-ci equivalence ci-signoff-early \
             equivalence-selftest scan-shift-selftest xprop-selftest
 
 .PHONY: ci own-checks ci-model ci-cases ci-signoff ci-signoff-early check-floorplan-layout check-abstract-selftest
+.PHONY: check-bands-selftest
 
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever the one before it gave, in a make of its own with
@@ -51,8 +52,8 @@ ci-signoff-early: $(FLOW_DIR)/7_detail.odb
 # (or CHECK_NETLIST) and CHECK_DEF for another layout than the stitched one.
 # The exception accounting reads extracted wires, so it takes final.odb
 # unless CHECK_LAYOUT is given.
-own-checks: scan-shift xprop check-floorplan-layout check-abstract-selftest exceptions exceptions-selftest \
-            check-views check-views-selftest
+own-checks: scan-shift xprop check-floorplan-layout check-abstract-selftest check-bands-selftest \
+            exceptions exceptions-selftest check-views check-views-selftest
 
 # The routed layout's abstract is held to the pin contract as well.
 ABSTRACT := $(VIEWS_DIR)/glasseye_ldc.lef
@@ -63,14 +64,27 @@ check-floorplan-layout: $(CHECK_DEF) $(CHECK_CHAINS) $(if $(routed_check),$(ABST
 	    $(if $(routed_check),--routed --lef $(ABSTRACT))
 
 # Two bits of one bus that change places in the abstract must fail the check,
-# and for that reason alone.
+# and for that reason alone. So must an obstruction put into a pin band.
 check-abstract-selftest: $(FLOW_DIR)/final.def $(CHECK_CHAINS) $(ABSTRACT)
 	python3 scripts/swap_pins.py $(ABSTRACT) 'rect_data[2]' 'rect_data[9]' --out $(FLOW_DIR)/swapped_pins.lef
-	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/final.def --chains $(CHECK_CHAINS) --routed \
-	    --lef $(FLOW_DIR)/swapped_pins.lef > $(FLOW_DIR)/reports/swapped_abstract_pins.txt; test $$? -eq 1
-	grep 'MISS' $(FLOW_DIR)/reports/swapped_abstract_pins.txt
-	test "$$(grep -c MISS $(FLOW_DIR)/reports/swapped_abstract_pins.txt)" -eq 2
+	$(call floorplan_must_fail,--def $(FLOW_DIR)/final.def --chains $(CHECK_CHAINS) --routed --lef $(FLOW_DIR)/swapped_pins.lef,$(FLOW_DIR)/reports/swapped_abstract_pins.txt,2)
 	grep -q 'MISS abstract pin rect_data\[2\] (rectified out) is at 727.860 um, contract 716.10' \
 	    $(FLOW_DIR)/reports/swapped_abstract_pins.txt
 	grep -q 'MISS abstract pin rect_data\[9\] (rectified out) is at 716.100 um, contract 727.86' \
 	    $(FLOW_DIR)/reports/swapped_abstract_pins.txt
+	sed '/^  OBS$$/,/^  END$$/ s/^    LAYER Metal3 ;$$/&\n     RECT 0.000 620.000 1.000 621.000 ;/' \
+	    $(ABSTRACT) > $(FLOW_DIR)/obstructed_band.lef
+	$(call floorplan_must_fail,--def $(FLOW_DIR)/final.def --chains $(CHECK_CHAINS) --routed --lef $(FLOW_DIR)/obstructed_band.lef,$(FLOW_DIR)/reports/obstructed_band.txt,2)
+	grep -q 'MISS Metal3 is obstructed in the pin band at 0.00 618.66' $(FLOW_DIR)/reports/obstructed_band.txt
+	grep -q "MISS 1 abstract pins are obstructed at the edge, such as \['depth_data\[1\]'\]" \
+	    $(FLOW_DIR)/reports/obstructed_band.txt
+
+# A wire of the block in a pin access band must fail the check, and for that
+# reason alone: here a Metal2 piece of depth_data[0] across its own band.
+check-bands-selftest: $(FLOW_DIR)/final.def $(CHECK_CHAINS)
+	awk '{ print } /^NETS / { nets = 1 } nets && /^    - depth_data\[0\] / { net = 1 } \
+	    net && /\+ ROUTED/ { print "      NEW Metal2 ( 480 619500 ) ( 480 625000 )"; net = 0; nets = 0 }' \
+	    $(FLOW_DIR)/final.def > $(FLOW_DIR)/band_wire.def
+	$(call floorplan_must_fail,--def $(FLOW_DIR)/band_wire.def --chains $(CHECK_CHAINS) --routed,$(FLOW_DIR)/reports/band_wire.txt,1)
+	grep -q "MISS 1 wires or vias lie in the pin access bands, such as \['depth_data\[0\] on Metal2'\]" \
+	    $(FLOW_DIR)/reports/band_wire.txt

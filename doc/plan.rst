@@ -539,6 +539,16 @@ neighbour's router meets each pin on its own track with three free tracks
 between two pins for vias and jogs. Each row runs in the order given, a bus
 from bit 0, with its valid, sof, eol and ready after its top bit.
 
+Each group has an access band along the edge, as deep as the pins and half
+a pitch longer than the group at each end. Routing obstructions keep the
+block's own wires out of the band on Metal2 to Metal5, and on the pin's
+layer they stop 0.21 um, the least spacing, short of each pin, so that only
+the pin's own track stays open. The block's router therefore meets each pin
+at its inner end, on the pin's layer, and the chip finds the whole pin with
+nothing of the block beside it, to meet at the edge or from above. The
+abstract obstructs every layer that the block uses over the whole die except
+the access bands and the keep-out.
+
 =====================  =====  ======  ========  ========  =======  ==============================================================
 interface              edge   layer   first um  pitch um  last um  ports in order
 =====================  =====  ======  ========  ========  =======  ==============================================================
@@ -573,8 +583,11 @@ The places follow the data flow.
 
 The contract file ``constraints/glasseye_ldc_pins.csv`` holds the same rows,
 and the floorplan check fails when the two differ. The chip must place the
-block with its south-west corner on its own Metal3 and Metal4 track grid, so
-that the pins stay on the tracks of its neighbours.
+block unturned (R0), with its south-west corner on its own Metal3 and Metal4
+track grids, so that the pins stay on the tracks of its neighbours. The die
+is not a whole number of tracks wide or high (2,039.44 um is 4,248.83 Metal4
+tracks and 1,287.64 um is 3,065.81 Metal3 tracks), so a mirrored block moves
+its pins off the grid.
 
 Power
 -----

@@ -37,6 +37,18 @@ proc read_timing_libraries {{corner slow}} {
     restrict_cells
 }
 
+# The routed layout with its extracted wires at one corner, for views and
+# reports that take one corner a session.
+proc read_routed_layout {corner} {
+    global flow_dir
+    read_db $flow_dir/final.odb
+    read_timing_libraries $corner
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    read_spef $flow_dir/final.$corner.spef
+}
+
 # From the clock tree on, both corners are loaded in one session, so that
 # repair sees setup at the slow corner and hold at both.
 proc read_corner_libraries {} {
@@ -79,6 +91,35 @@ proc read_constraints {} {
         }
     }
     source $platform_dir/setRC.tcl
+}
+
+# PIN CONTRACT
+# One row an interface: edge, layer, centre of the first pin along the edge
+# from the die's south-west corner, pitch, and the ports in order. A bus is
+# written as name[low:high] and runs from bit low.
+set pin_contract_file [file normalize [file dirname [info script]]/../constraints/glasseye_ldc_pins.csv]
+
+proc read_pin_contract {} {
+    global pin_contract_file
+    set handle [open $pin_contract_file]
+    gets $handle
+    set rows {}
+    while {[gets $handle line] >= 0} {
+        lassign [split $line ,] interface edge layer first pitch field
+        set ports {}
+        foreach word $field {
+            if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> bus low high]} {
+                for {set bit $low} {$bit <= $high} {incr bit} {
+                    lappend ports "$bus\[$bit\]"
+                }
+            } else {
+                lappend ports $word
+            }
+        }
+        lappend rows [list $interface $edge $layer $first $pitch $ports]
+    }
+    close $handle
+    return $rows
 }
 
 # ROUTING LAYERS

@@ -183,36 +183,15 @@ $ray_mouth_blockage setSoft
 # Every signal pin stands where the pin contract puts it: the depth input on
 # the west edge below the ray RAMs, in line with the bank channel, the outputs
 # on the east edge at the channel's mouth, and the north groups over the north
-# end of the west column. A row gives the centre of its first pin along the
-# edge, from the die's south-west corner, and the pitch to the next. Buses are
-# written as name[low:high] and run from bit low.
-set pin_contract [file dirname [info script]]/../constraints/glasseye_ldc_pins.csv
+# end of the west column.
 set pin_length 0.72
 set pin_width 0.20
-
-proc contract_ports {field} {
-    set names {}
-    foreach word $field {
-        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> bus low high]} {
-            for {set bit $low} {$bit <= $high} {incr bit} {
-                lappend names "$bus\[$bit\]"
-            }
-        } else {
-            lappend names $word
-        }
-    }
-    return $names
-}
-
 set die_right [ord::dbu_to_microns [$die xMax]]
 set die_top [ord::dbu_to_microns [$die yMax]]
-set contract_file [open $pin_contract]
-gets $contract_file
 set placed_ports {}
-while {[gets $contract_file line] >= 0} {
-    lassign [split $line ,] interface edge layer first pitch ports
-    set position $first
-    foreach name [contract_ports $ports] {
+foreach row [read_pin_contract] {
+    lassign $row interface edge layer position pitch ports
+    foreach name $ports {
         set port [get_ports -quiet $name]
         if {[llength $port] != 1} {
             error "the pin contract names $name, which is no port"
@@ -239,7 +218,6 @@ while {[gets $contract_file line] >= 0} {
         set position [expr {$position + $pitch}]
     }
 }
-close $contract_file
 
 set signal_ports [lsort [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]]
 if {[lsort $placed_ports] ne $signal_ports} {

@@ -136,13 +136,23 @@ class Design:
         self.connections = {}
         self.loads = {}
         self.wires = []
+        self.routed = []
+        self.vias = []
         for statement in statements(section(text, "NETS")):
             net = plain(statement.split()[1])
             for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0]):
                 self.connections[(plain(instance), pin)] = net
                 self.loads.setdefault(net, []).append((plain(instance), pin))
-            for layer, points in re.findall(r"(?:ROUTED|NEW) (\S+)((?: \( [^)]* \))+)", statement):
+            for layer, points, tail in re.findall(r"(?:ROUTED|NEW) (\S+)((?: \( [^)]* \))+)( RECT \( [^)]* \)| \S+)?", statement):
                 self.wires.append((net, layer, self.wire_box(points)))
+                self.routed.append((net, layer, self.wire_box(points, HALF_WIDTH_UM)))
+                patch = re.match(r" RECT \( (\S+) (\S+) (\S+) (\S+) \)", tail)
+                box = self.wire_box(points)
+                if patch:
+                    x1, y1, x2, y2 = [float(value) / self.dbu for value in patch.groups()]
+                    self.routed.append((net, layer, Box(box.x2 + x1, box.y2 + y1, box.x2 + x2, box.y2 + y2)))
+                elif tail.strip() and not tail.strip().startswith("+"):
+                    self.vias.append((net, tail.strip(), box.x2, box.y2))
 
         self.straps = []
         for statement in statements(section(text, "SPECIALNETS")):
@@ -155,14 +165,16 @@ class Design:
                     box = Box(box.x1, box.y1 - half, box.x2, box.y2 + half)
                 self.straps.append((layer, box))
 
-    def wire_box(self, points):
+    def wire_box(self, points, half_width=0.0):
+        """The box of a path's points, grown by half a wire width all round,
+        which covers the default extension at its ends."""
         xs, ys = [], []
         for x, y in re.findall(r"\( (\S+) (\S+)", points):
             if x != "*":
                 xs.append(float(x) / self.dbu)
             if y != "*":
                 ys.append(float(y) / self.dbu)
-        return Box(min(xs), min(ys), max(xs), max(ys))
+        return Box(min(xs) - half_width, min(ys) - half_width, max(xs) + half_width, max(ys) + half_width)
 
 
 class Abstract:
@@ -188,6 +200,21 @@ class Abstract:
             box = Box(*[float(value) for value in corners])
             self.pins[plain(name)] = (layer, (box.x1 + box.x2) / 2, (box.y1 + box.y2) / 2)
             self.pin_shapes[plain(name)] = box
+
+        self.obstructions = {}
+        obs = re.search(r"^  OBS\n(.*?)^  END$", text, re.S | re.M)
+        if not obs:
+            raise ValueError(f"{path} has no OBS section")
+        layer = None
+        for line in obs.group(1).splitlines():
+            named = re.match(r"\s*LAYER (\S+) ;", line)
+            rect = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+            if named:
+                layer = named.group(1)
+            elif rect and layer:
+                self.obstructions.setdefault(layer, []).append(Box(*[float(value) for value in rect.groups()]))
+            elif line.strip():
+                raise ValueError(f"unparsed OBS line in {path}: {line.strip()}")
 
 
 class Check:
@@ -259,6 +286,8 @@ def check_placement(design, sizes, check, limit, routed, pin_contract=None):
 
     if pin_contract is not None:
         check_pin_contract(design, pin_contract, keepout, check)
+        if routed:
+            check_band_wiring(design, pin_contract, check)
 
     # UTILIZATION
     # The limit holds for the placed netlist; a routed layout also carries the
@@ -278,6 +307,10 @@ def check_placement(design, sizes, check, limit, routed, pin_contract=None):
 # a bus as name[low:high] from bit low.
 EDGE_AXES = {"west": "Y", "east": "Y", "north": "X"}
 PIN_WIDTH_UM = 0.20
+PIN_LENGTH_UM = 0.72
+ACCESS_DEPTH_UM = 0.72
+LAYER_SPACING_UM = 0.21
+HALF_WIDTH_UM = 0.10
 TOLERANCE_UM = 0.0005
 
 
@@ -367,6 +400,7 @@ def check_pin_contract(design, rows, keepout, check, view="pin"):
             touches, along, width = abs(shape.x2 - design.die.x2) < TOLERANCE_UM, (shape.y1 + shape.y2) / 2, shape.y2 - shape.y1
         else:
             touches, along, width = abs(shape.y2 - design.die.y2) < TOLERANCE_UM, (shape.x1 + shape.x2) / 2, shape.x2 - shape.x1
+        length = (shape.x2 - shape.x1) * (shape.y2 - shape.y1) / width if width > 0 else 0.0
         problems = []
         if design.pins[name][0] != layer:
             problems.append(f"on {design.pins[name][0]}, contract {layer}")
@@ -374,8 +408,8 @@ def check_pin_contract(design, rows, keepout, check, view="pin"):
             problems.append(f"not at the {edge} edge")
         if abs(along - position) > TOLERANCE_UM:
             problems.append(f"at {along:.3f} um, contract {position:.2f}")
-        if abs(width - PIN_WIDTH_UM) > TOLERANCE_UM:
-            problems.append(f"{width:.3f} um wide")
+        if abs(width - PIN_WIDTH_UM) > TOLERANCE_UM or abs(length - PIN_LENGTH_UM) > TOLERANCE_UM:
+            problems.append(f"{width:.3f} by {length:.3f} um")
         if problems:
             misplaced.setdefault(interface, []).append(name)
             check.expect(False, f"{view} {name} ({interface}) is {', '.join(problems)}")
@@ -384,6 +418,90 @@ def check_pin_contract(design, rows, keepout, check, view="pin"):
         state = "in order" if row["interface"] not in misplaced else f"{len(misplaced[row['interface']])} misplaced"
         print(f"{row['interface']}: {len(row['ports'])} {view}s, {row['edge']} {row['layer']}, "
               f"{row['first']:.2f} to {last:.2f} um at {row['pitch']:.2f} um, {state}")
+
+
+def union_area(boxes):
+    """Area of the union of boxes, slab by slab between their x edges."""
+    xs = sorted({value for box in boxes for value in (box.x1, box.x2)})
+    by_left = sorted(boxes, key=lambda box: box.x1)
+    area = 0.0
+    for x1, x2 in zip(xs, xs[1:]):
+        spans = sorted((box.y1, box.y2) for box in by_left if box.x1 <= x1 and x2 <= box.x2)
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (x2 - x1)
+    return area
+
+
+def access_band(die, edge, low, high):
+    low, high = round(low, 4), round(high, 4)
+    if edge == "west":
+        return Box(die.x1, low, die.x1 + ACCESS_DEPTH_UM, high)
+    if edge == "east":
+        return Box(die.x2 - ACCESS_DEPTH_UM, low, die.x2, high)
+    return Box(low, die.y2 - ACCESS_DEPTH_UM, high, die.y2)
+
+
+def check_abstract_obstructions(abstract, rows, keepout, check):
+    """Every layer is obstructed over the die but for the keep-out and the
+    pin access bands, and nothing obstructs a pin's outer part."""
+    bands = [access_band(abstract.die, row["edge"], row["first"] - row["pitch"] / 2,
+                         row["first"] + (len(row["ports"]) - 0.5) * row["pitch"]) for row in rows]
+    margin = 1.0
+    free_keepout = Box(keepout.x1 + margin, abstract.die.y1, abstract.die.x2, keepout.y2 - margin)
+    loose_keepout = Box(keepout.x1 - margin, abstract.die.y1, abstract.die.x2, keepout.y2 + margin)
+    check.expect(set(SIGNAL_LAYERS) <= set(abstract.obstructions),
+                 f"the abstract obstructs only {sorted(abstract.obstructions)}")
+    for layer, boxes in sorted(abstract.obstructions.items()):
+        check.expect(not any(box.overlaps(free_keepout) for box in boxes), f"{layer} is obstructed in the keep-out")
+        for band in bands:
+            check.expect(not any(box.overlaps(band) for box in boxes),
+                         f"{layer} is obstructed in the pin band at {band.x1:.2f} {band.y1:.2f}")
+        pieces = [box for box in boxes] + bands + [loose_keepout]
+        uncovered = abstract.die.area() - union_area([Box(max(box.x1, abstract.die.x1), max(box.y1, abstract.die.y1),
+                                                          min(box.x2, abstract.die.x2), min(box.y2, abstract.die.y2))
+                                                      for box in pieces])
+        check.expect(uncovered < 1.0, f"{layer} leaves {uncovered:.1f} um2 of the block open outside the free areas")
+    blocked_pins = []
+    for name, shape in abstract.pin_shapes.items():
+        reach = Box(shape.x1 - LAYER_SPACING_UM, shape.y1 - LAYER_SPACING_UM,
+                    shape.x2 + LAYER_SPACING_UM, shape.y2 + LAYER_SPACING_UM)
+        outer = [Box(max(reach.x1, band.x1), max(reach.y1, band.y1), min(reach.x2, band.x2), min(reach.y2, band.y2))
+                 for band in bands if reach.overlaps(band)]
+        if not outer or any(box.overlaps(part) for boxes in abstract.obstructions.values() for box in boxes for part in outer):
+            blocked_pins.append(name)
+    check.expect(not blocked_pins, f"{len(blocked_pins)} abstract pins are obstructed at the edge, such as {blocked_pins[:3]}")
+    print(f"abstract: {len(abstract.obstructions)} layers obstructed but for the keep-out and {len(bands)} pin bands, "
+          f"{len(abstract.pin_shapes) - len(blocked_pins)} of {len(abstract.pin_shapes)} pins clear at the edge")
+
+
+def check_band_wiring(design, rows, check):
+    """No wire or via of the block lies in a pin access band, but for a
+    pin's own wire on its own track, inside the pin."""
+    bands = [access_band(design.die, row["edge"], row["first"] - row["pitch"] / 2,
+                         row["first"] + (len(row["ports"]) - 0.5) * row["pitch"]) for row in rows]
+    intruders = []
+    for net, layer, box in design.routed:
+        for band in bands:
+            if not box.overlaps(band):
+                continue
+            part = Box(max(box.x1, band.x1), max(box.y1, band.y1), min(box.x2, band.x2), min(box.y2, band.y2))
+            pin = design.pins.get(net)
+            inside = pin is not None and pin[0] == layer and design.pin_shapes[net].covers(
+                Box(part.x1 + TOLERANCE_UM, part.y1 + TOLERANCE_UM, part.x2 - TOLERANCE_UM, part.y2 - TOLERANCE_UM))
+            if not inside:
+                intruders.append(f"{net} on {layer}")
+    for net, via, x, y in design.vias:
+        if any(band.x1 < x < band.x2 and band.y1 < y < band.y2 for band in bands):
+            intruders.append(f"{net} via {via}")
+    check.expect(not intruders, f"{len(intruders)} wires or vias lie in the pin access bands, such as {intruders[:3]}")
+    print(f"pin access bands: {len(bands)}, {len(intruders)} wires or vias of the block inside them")
 
 
 def check_specification(rows, specified, check):
@@ -493,6 +611,10 @@ def main():
         check.expect(abs(abstract.die.x2 - design.die.x2) < TOLERANCE_UM and abs(abstract.die.y2 - design.die.y2) < TOLERANCE_UM,
                      f"the abstract is {abstract.die.x2} x {abstract.die.y2} um")
         check_pin_contract(abstract, pin_contract, None, check, view="abstract pin")
+        core_width = design.core.x2 - design.core.x1
+        keepout = Box(design.core.x2 - core_width / 5, design.core.y1,
+                      design.core.x2, design.core.y1 + (design.core.y2 - design.core.y1) / 4)
+        check_abstract_obstructions(abstract, pin_contract, keepout, check)
     check_chains(design, arguments.chains, check, arguments.routed)
     check_settings(arguments.flow, check)
 

@@ -2,12 +2,7 @@ source [file dirname [info script]]/../flow/common.tcl
 
 # The routed layout in func mode at one corner, in a session of its own.
 set corner $::env(CORNER)
-read_db $flow_dir/final.odb
-read_timing_libraries $corner
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-read_spef $flow_dir/final.$corner.spef
+read_routed_layout $corner
 
 # ARRIVALS
 # A pin's arrival is the mean of its early and late rising arrivals, so that

@@ -3,12 +3,7 @@ source [file dirname [info script]]/../flow/common.tcl
 # The routed layout at one corner and in one mode, each in a session of its
 # own, as sign-off times them, with the scan controls held in each mode.
 set corner $::env(CORNER)
-read_db $flow_dir/final.odb
-read_timing_libraries $corner
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-read_spef $flow_dir/final.$corner.spef
+read_routed_layout $corner
 
 # WORST SLACK BY INTERFACE
 # Setup and hold over the paths that start at an interface's inputs and over
@@ -22,21 +17,16 @@ proc worst {pins direction delay} {
     return [format %.3f [get_property [lindex $paths 0] slack]]
 }
 
-set contract [open [file dirname [info script]]/../constraints/glasseye_ldc_pins.csv]
-gets $contract
 puts "interface\tcorner\tmode\tsetup_in_ns\tsetup_out_ns\thold_in_ns\thold_out_ns"
-while {[gets $contract line] >= 0} {
-    lassign [split $line ,] interface edge layer first pitch ports
+foreach row [read_pin_contract] {
+    lassign $row interface edge layer first pitch ports
     set inputs {}
     set outputs {}
-    foreach word $ports {
-        regsub {\[(\d+):(\d+)\]$} $word {[*]} pattern
-        foreach port [get_ports $pattern] {
-            if {[get_property $port direction] eq "input"} {
-                lappend inputs $port
-            } else {
-                lappend outputs $port
-            }
+    foreach port [get_ports $ports] {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
         }
     }
     set figures {}
@@ -51,5 +41,4 @@ while {[gets $contract line] >= 0} {
     }
     puts "$interface\t$corner\t$::env(SDC_MODE)\t[join $figures \t]"
 }
-close $contract
 puts "all\t$corner\t$::env(SDC_MODE)\t[format %.3f [sta::worst_slack -max]]\t--\t[format %.3f [sta::worst_slack -min]]\t--"

@@ -10,7 +10,7 @@ memory BIST. It is signed off in three modes, ``func``, ``mbist`` and
 description, and the floorplan and formats in the specification.
 
 Each figure names its source. Figures that we read off the routed layout of
-the flow (``make layout`` on commit c7f6c62, release 1.1, run record "Pin
+the flow (``make layout`` on commit ff65a3d, release 1.1, run record "Pin
 contract") say so, and sign-off figures come from that run record. Positions are in um from the die's
 south-west corner, which is also the origin of the LEF and the GDS.
 
@@ -68,7 +68,7 @@ off by 50 ps or more. Each clock's least period is also compared, within
 1.0 layout and reads 0.1% to 0.2% over on this one, for a reason we did not
 find, and a fast model written with both corners loaded, which takes the
 slow periods, is off by more than 100%. On this layout every figure is
-within 1.8 ps (``make check-views``).
+within 2.1 ps (``make check-views``).
 
 Outline
 -------
@@ -82,7 +82,8 @@ LEF shows it free except for a 0.22 um band along its north edge, where a
 Metal1 rail is centred on the edge.
 
 Signals are routed on Metal2 to Metal5, and the supply pins are TopMetal1
-straps. The LEF obstructs Metal1 to TopMetal1 over the rest of the block.
+straps. The LEF obstructs Metal1 to TopMetal1 over the rest of the block,
+except the pin access bands (see Pins).
 TopMetal2 is free over the whole block and is left to the chip.
 
 The RAMs are placed as below (routed layout of the flow). The number is the
@@ -130,6 +131,15 @@ pins, in order                                         edge   layer   first     
 ``mbist_en``, ``mbist_done``, ``mbist_fail``           north  Metal4  x 544.32  x 548.16  1.92   see below     ``rst_n``
 =====================================================  =====  ======  ========  ========  =====  ============  ==============
 
+Each group has an access band along the edge, as deep as its pins (0.72 um)
+and half a pitch longer than the group at each end. The block has no metal
+in a band but its pins, and its router meets each pin at the inner end on
+the pin's own track. The LEF leaves the bands free on every layer, so the
+chip can meet a pin at the edge or from above. The block must be placed
+unturned (R0) with its south-west corner on the chip's Metal3 and Metal4
+track grids. The die is not a whole number of tracks wide or high, so a
+mirrored block puts its pins off the grid.
+
 The supply pins are TopMetal1 straps (see Power grid). ``ring_rst_n`` and
 ``rst_n`` are asynchronous, ``scan_mode`` is static and
 ``scan_en`` is timed on ``clk`` in shift. ``mbist_en`` is asynchronous and
@@ -138,7 +148,8 @@ are 10.08 um on the east edge and 9.60 um on the north edge, centre to
 centre.
 
 Every signal pin moved from release 1.0, whose pins the pin placer had
-ordered for wire length, out of index order and with groups mixed. The
+ordered for wire length, out of index order and with groups mixed, and
+whose LEF obstructed parts of most pins. The
 edges and layers are unchanged. The depth pins moved about 35 um north, the
 outputs now fill the middle 128 um of the bank channel's mouth, and the
 north pins run in groups from 398 to 548 um where 1.0 spread them from
@@ -218,15 +229,15 @@ an input port or drive an output port.
 ===================================  ============  =====  ===============================  ===============================
 sinks                                clock         pins   slow: min, mean, max (ns)        fast: min, mean, max (ns)
 ===================================  ============  =====  ===============================  ===============================
-port registers, ``depth_*``          ``clk``       87     1.474, 1.499, 1.546              0.608, 0.621, 0.636
-port registers, ``point_*``          ``clk``       52     1.577, 1.584, 1.612              0.639, 0.642, 0.659
-port registers, ``rect_*``           ``clk``       38     1.527, 1.603, 1.617              0.628, 0.656, 0.661
-port registers, BIST status          ``clk``       2      1.439, 1.467, 1.494              0.598, 0.609, 0.620
-port registers, all                  ``clk``       179    1.439, 1.545, 1.617              0.598, 0.634, 0.661
-RAM ``CLK`` and ``BIST_CLK`` pins    ``clk``       20     1.369, 1.400, 1.411              0.557, 0.569, 0.577
-every register                       ``clk``       4,196  1.388, 1.509, 1.630              0.567, 0.624, 0.666
-port registers, ``ring_*``           ``ring_clk``  34     0.508, 0.512, 0.516              0.209, 0.211, 0.216
-every register                       ``ring_clk``  501    0.507, 0.513, 0.525              0.209, 0.213, 0.219
+port registers, ``depth_*``          ``clk``       87     1.471, 1.499, 1.544              0.608, 0.622, 0.636
+port registers, ``point_*``          ``clk``       52     1.588, 1.595, 1.609              0.642, 0.645, 0.658
+port registers, ``rect_*``           ``clk``       38     1.528, 1.602, 1.615              0.628, 0.655, 0.660
+port registers, BIST status          ``clk``       2      1.441, 1.469, 1.497              0.600, 0.611, 0.622
+port registers, all                  ``clk``       179    1.441, 1.548, 1.615              0.600, 0.636, 0.660
+RAM ``CLK`` and ``BIST_CLK`` pins    ``clk``       20     1.376, 1.403, 1.415              0.561, 0.570, 0.581
+every register                       ``clk``       4,196  1.397, 1.512, 1.625              0.571, 0.626, 0.664
+port registers, ``ring_*``           ``ring_clk``  34     0.508, 0.511, 0.516              0.209, 0.211, 0.216
+every register                       ``ring_clk``  501    0.506, 0.513, 0.525              0.209, 0.212, 0.219
 ===================================  ============  =====  ===============================  ===============================
 
 Both resets assert asynchronously and release through a two-flop
@@ -252,8 +263,8 @@ every port in ``scan_shift``        16 ns in and out of the 40 ns period
 ==================================  ======================================================
 
 Budgets count from the clock edge at the register whose arrival lies
-nearest the mean of every register on that clock (``clk`` 1.509 ns slow and
-0.624 ns fast, ``ring_clk`` 0.513 ns and 0.213 ns, from the table above).
+nearest the mean of every register on that clock (``clk`` 1.512 ns slow and
+0.626 ns fast, ``ring_clk`` 0.513 ns and 0.212 ns, from the table above).
 Inputs are timed as driven by ``sg13g2_buf_4`` and outputs with a 20 fF load
 (10 fF on ``depth_ready`` outside shift). Every output is driven from a
 register. Sign-off meets every budget at the slow, typical and fast corners
@@ -270,20 +281,21 @@ a simulation without cell delays, so glitch power is left out.
 =========  ========  ===================  ========
 kind       power     group                power
 =========  ========  ===================  ========
-internal   26.90 mW  clock network        8.75 mW
-switching  8.47 mW   registers            18.20 mW
+internal   26.90 mW  clock network        8.74 mW
+switching  8.46 mW   registers            18.20 mW
 leakage    8.8 uW    combinational cells  4.55 mW
-total      35.38 mW  RAMs                 3.89 mW
+total      35.37 mW  RAMs                 3.89 mW
 =========  ========  ===================  ========
 
 The total draws 29.5 mA at 1.20 V. The static IR-drop limit of 3% per rail
-(36 mV) is the block's share. The same run measured 0.14% (1.73 mV) on
-VDD and 0.16% (1.92 mV) on VSS, with ideal supplies on the block's own
-27 VDD and 28 VSS TopMetal1 pin shapes. The worst points of both rails lie
-in the gap between banks 2 and 3, which no Metal5 strap crosses (VDD at
-1,319.0, 937.4 um and VSS at 1,322.9, 872.8 um). The chip's drop to the
-block's pins adds to the block's, so the chip grid must be sized for its
-own share on top.
+(36 mV) is the block's share. The same run measured 0.17% (2.03 mV) on
+VDD and 0.16% (1.90 mV) on VSS, with ideal supplies on the block's own
+27 VDD and 28 VSS TopMetal1 pin shapes. The worst points are a ``clk`` tree
+buffer at the east end of the bank channel (VDD, at 1,964.6, 611.9 um) and
+a clock gate in the gap between banks 2 and 3, which no Metal5 strap
+crosses (VSS, at 1,322.9, 872.8 um). The chip's drop to the block's pins
+adds to the block's, so the chip grid must be sized for its own share on
+top.
 
 Scan
 ----

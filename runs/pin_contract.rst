@@ -49,7 +49,7 @@ first and last pin     edge   layer   first                 last
 =====================  =====  ======  ====================  =====================
 
 The floorplan check holds every pin of the layout, and of the LEF once the
-views are built, to the contract: edge, layer, width and centre, which fixes
+views are built, to the contract: edge, layer, size and centre, which fixes
 order, pitch and the first position. It also compares the contract file
 with the specification's table. Its self-tests fail on ``point_data[20]``
 and ``[21]`` swapped in the stitched layout and on ``rect_data[2]`` and
@@ -83,7 +83,57 @@ through the gap. We took the whole fill stage into the east region and
 made it 200 um deep. Global routing then ended with no overflow at the
 first try, its tightest area in the ray channel (96%), the bank ports back
 in the channel (median y 677 um), and P0's and P5's port registers at a
-median of 50 um and 93 um from their pins.
+median of 50 um and 93 um from their pins. This is commit c7f6c62, whose
+``make signoff`` from a clean clone ended SIGNOFF PASS (29 checks, the
+figures recorded), as did ``make signoff`` and ``signoff run --release`` on
+a clean clone of the documents that followed (commit 4905639, 30 checks,
+record 17 of 17).
+
+Pin access
+----------
+
+A review of the contract against that release's LEF then found the pins
+hard to reach. The router had run wrong-way jogs across the outer part of
+many pins (``depth_data[0]`` on Metal3 from y 619.50 to 619.08 at x 0.48),
+and the abstract writer merges the block's shapes into obstructions. One
+Metal3 obstruction crossed all 20 depth pins at x 0.38 to 0.58, and the
+Via3 on ``scan_out[6]`` left that pin obstructed over its whole area. The
+writer's obstructions also followed the shapes alone, so 0.73 to 0.99 mm2
+of each layer stayed open over the cells, where the integration notes said
+the block was obstructed.
+
+Each pin group now has an access band along the edge, as deep as the pins
+and half a pitch longer than the group at each end, in which routing
+obstructions keep the block's wires off Metal2 to Metal5 except on each
+pin's own track. The abstract takes the writer's pins and replaces its
+obstructions by a cover of every layer over the die, less the bands and the
+keep-out. The floorplan check holds the routed layout's wires out of the
+bands (a pin's own wire inside the pin excepted) and the abstract's cover to
+the die less those areas, with a self-test for each. On the layout and LEF
+of c7f6c62 it finds 250 wires and vias in the bands, 151 pins obstructed at
+the edge and every signal layer open over 0.73 to 0.99 mm2.
+
+Two attempts failed first:
+
+- Bands made at the floorplan over the whole pins stopped the last check of
+  the ECO stage with 151 shorts, one for each pin, since an obstruction on
+  a pin counts as a short::
+
+     Error: eco.tcl, 98 151 router markers remain, listed in build/flow/reports/final_drc.rpt
+     violation type: Short   srcs: net:depth_data[0] obstruction:
+
+- With the bands stopping the least spacing short of each pin, and the pins
+  made 2.00 um long so that the bands could stop 0.80 um short of their inner
+  end, the layout routed clean. But the longer pins moved each pin's centre
+  0.64 um into the die, and global placement, which follows such changes
+  chaotically, added 155 cells. The floorplan check measured 53.03%
+  utilization against the 53% of the outline. The extra cells are placement
+  buffers, not a cause in the pins, so we kept the pins at 0.72 um and made
+  the bands at global route, where placement never sees them.
+
+The final run places exactly as c7f6c62 (the stitched DEF equal byte for
+byte, 52.9%) and routes every pin from its inner end on its own track, with
+no overflow and no marker.
 
 .. image:: ../doc/images/routed.png
    :width: 600
@@ -92,99 +142,104 @@ median of 50 um and 93 um from their pins.
    :width: 600
 
 The pictures are ``make routed-picture`` and ``make congestion-picture`` of
-the layout: the pins on the west edge below ray RAM 0, in the mouth of the
-bank channel and over the corridor on the north edge, and the global route's
-use of the tracks, busiest in the bank channel and the ray channel.
+the final layout: the pins on the west edge below ray RAM 0, in the mouth of
+the bank channel and over the corridor on the north edge, and the global
+route's use of the tracks, busiest in the bank channel and the ray channel.
 
 Figures
 -------
 
 The 1.0 column is the layout of commit fcaf422 (release 1.0, run record
 "Sign-off on the Metal5 mesh") and the 1.1 column the layout of commit
-c7f6c62, whose ``make signoff`` from a clean clone is quoted below. Skew and
-drop come from the sign-off's clocks and ir checks. The interface figures are ``make interface-slack``
-(the 1.0 layout read by the same script), the worst over inputs and
-outputs, in func mode. Mode mbist gives the same figures, and scan_shift
-the same hold figures with more setup margin.
+ff65a3d, whose ``make signoff`` from a clean clone of commit 4d2bec0 is
+quoted below. The interface figures are ``make interface-slack`` (the 1.0
+layout read by the same script), the worst over inputs and outputs, in func
+mode, from the router's timer on the flow's extraction. Mode mbist gives
+the same figures, and scan_shift the same hold figures with more setup
+margin. WNS, skew, drop and power come from sign-off.
 
 =========================================  ==================  ==================
 figure                                     1.0                 1.1
 =========================================  ==================  ==================
-``depth_*`` setup in / out, slow (ns)      +1.217 / +3.967     +1.132 / +4.143
-``depth_*`` hold in / out, fast (ns)       +0.145 / +0.162     +0.107 / +0.161
-``point_*`` setup in / out, slow (ns)      +1.739 / +2.019     +1.738 / +2.964
-``point_*`` hold in / out, fast (ns)       +0.267 / +0.345     +0.223 / +0.153
-``rect_*`` setup in / out, slow (ns)       +1.766 / +2.855     +0.969 / +2.912
-``rect_*`` hold in / out, fast (ns)        +0.134 / +0.195     +0.195 / +0.209
-``ring_*`` setup in / out, slow (ns)       +11.046 / +10.998   +11.088 / +10.912
+``depth_*`` setup in / out, slow (ns)      +1.217 / +3.967     +1.138 / +4.156
+``depth_*`` hold in / out, fast (ns)       +0.145 / +0.162     +0.105 / +0.161
+``point_*`` setup in / out, slow (ns)      +1.739 / +2.019     +1.788 / +2.961
+``point_*`` hold in / out, fast (ns)       +0.267 / +0.345     +0.202 / +0.158
+``rect_*`` setup in / out, slow (ns)       +1.766 / +2.855     +0.879 / +2.909
+``rect_*`` hold in / out, fast (ns)        +0.134 / +0.195     +0.205 / +0.212
+``ring_*`` setup in / out, slow (ns)       +11.046 / +10.998   +11.088 / +10.903
 ``ring_*`` hold in / out, fast (ns)        +0.098 / +0.139     +0.109 / +0.148
-``scan_in``, ``scan_out`` hold, fast (ns)  +0.115 / +0.146     +0.106 / +0.149
-``mbist_*`` setup out, slow (ns)           +2.818              +2.600
-setup WNS, slow, all modes (ns)            +0.853              +0.686
-hold WNS, fast, all modes (ns)             +0.095              +0.090
-hold into the RAMs, fast (ns)              +0.101              +0.090
-clock skew, slow (ns)                      0.17                0.25
-port skew, ``clk``, slow (ns)              0.078               0.118
+``scan_in``, ``scan_out`` hold, fast (ns)  +0.115 / +0.146     +0.107 / +0.147
+``mbist_*`` setup out, slow (ns)           +2.818              +2.569
+setup WNS, slow, all modes (ns)            +0.853              +0.689
+hold WNS, fast, all modes (ns)             +0.095              +0.071
+hold into the RAMs, fast (ns)              +0.101              +0.088
+clock skew, slow (ns)                      0.17                0.22
+port skew, ``clk``, slow (ns)              0.078               0.100
 global route overflow                      0                   0
 router markers                             0                   0
-wire length (um)                           1,863,710           1,872,593
-cell area (um2)                            579,554             576,830
-power on the workload (mW)                 35.43               35.38
-static drop, VDD / VSS                     0.186% / 0.167%     0.14% / 0.16%
+wire length (um)                           1,863,710           1,872,113
+cell area (um2)                            579,554             576,769
+power on the workload (mW)                 35.43               35.37
+static drop, VDD / VSS                     0.186% / 0.167%     0.17% / 0.16%
 =========================================  ==================  ==================
 
-The point outputs gained about 0.95 ns of clock-to-output, since P5 now
-drives its pins from 93 um away. ``rect_ready`` lost 0.8 ns: its path into
-the fill stage's skid buffer is ten small cells with fanout (2.66 ns),
-not wire, and keeps 0.97 ns within its 4.35 ns budget. The worst setup
-path is still a bank's read data into its BIST comparator, now bank 3 bit
-27: 7.0 ns of RAM clock-to-data and 0.4 ns of logic beside the pins, with
-the RAM clocked 55 ps after the comparator, where 1.0 had it clocked
-earlier. The tree builder's skew rose with the moved registers, and the
-port registers of the east region are clocked last (``rect_data[0]``
-0.118 ns after the mean). The worst hold end is a write-data input of
-bank 3 (``B_DIN[28]``), which the repair brought to +0.090 ns with a delay
-cell and two buffers. In 1.0 the RAM inputs stood at +0.101 ns and a scan
-path was the worst end. Every
-budget (depth 3.5 ns, both outputs 4.35 ns, ring 8 ns) is met at the
-slow, typical and fast corners in all three modes.
+The point outputs gained about 0.94 ns of clock-to-output, since P5 now
+drives its pins from about 90 um away. ``rect_ready`` lost 0.9 ns: its path
+into the fill stage's skid buffer is ten small cells with fanout (2.7 ns),
+not wire, and keeps 0.88 ns within its 4.35 ns budget. The worst setup path
+is still a bank's read data into its BIST comparator, now bank 3 bit 27:
+7.0 ns of RAM clock-to-data and 0.4 ns of logic beside the pins, with the
+RAM clocked after the comparator, where 1.0 had it clocked earlier. The
+tree builder's skew rose with the moved registers. The worst hold end is a
+scan link into the drain, which the ECO round, whose margin is 50 ps,
+left at +0.071 ns. Every budget (depth 3.5 ns, both outputs 4.35 ns, ring
+8 ns) is met at the slow, typical and fast corners in all three modes.
 
 Sign-off
 --------
 
-``make signoff`` from a clean clone of commit c7f6c62 (8 threads, beside
-the lock) rebuilt everything from synthesis, with a final DEF and GDS equal
-byte for byte to those of the runs above, and took 22 minutes::
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 4d2bec0
+(8 threads, beside the lock) rebuilt everything from synthesis in 21
+minutes, with a final DEF and LEF equal byte for byte to those of the final
+run above::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  placement    3 of 3 items passed, 62 s
-   PASS  slack        57 of 57 items passed, 149 s
-   PASS  clocks       24 of 24 items passed, 347 s
-   PASS  ir           2 of 2 items passed, 411 s
-   PASS  lvs          11 of 11 items passed, 460 s
-   PASS  drc          3 of 3 items passed, 1127 s
+   PASS  placement    3 of 3 items passed, 20 s
+   PASS  slack        57 of 57 items passed, 126 s
+   PASS  routing      6 of 6 items passed, 210 s
+   PASS  clocks       24 of 24 items passed, 225 s
+   PASS  ir           2 of 2 items passed, 396 s
+   PASS  drc          3 of 3 items passed, 1065 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   record       15 figures were written to runs/signoff.csv, not compared
-   figures: ... cell_area_um2=5.7683e+05 wire_length_um=1.8726e+06 power_mw=35.376 period_ns=8.7 setup_slack_ns=0.68554 hold_slack_ns=0.090074 timed_endpoints=40396 exceptions=16 excepted_endpoints=390 max_delays_ns=8.7
+   figures: ... cell_area_um2=5.7677e+05 wire_length_um=1.8721e+06 power_mw=35.371 period_ns=8.7 setup_slack_ns=0.6888 hold_slack_ns=0.070532 timed_endpoints=40396 exceptions=16 excepted_endpoints=390 max_delays_ns=8.7
    SIGNOFF PASS glasseye_ldc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The slack items name the worst ends::
 
-   setup/func/slow_1p08V_125C pass 0.68554 ns (at least 0), g_bank_ram[3].u_bank_ram.u_macro/A_DOUT[27] to u_mbist.g_bank_comparator[3].u_comparator.captured_data[27]$_DFFE_PP0P_/D
-   hold/func/fast_1p32V_m40C pass 0.090074 ns (at least 0), u_window.g_bank[3].u_port.b_write_data[28]$_DFF_PP0_/Q to g_bank_ram[3].u_bank_ram.u_macro/B_DIN[28]
-   port_skew/func/slow_1p08V_125C/clk pass 0.11795 ns (at most 0.5), u_window.u_fill.rect_data[0]$_DFFE_PP0P_/CLK at 1.675, mean 1.557; 0 of 193 port registers over
+   setup/func/slow_1p08V_125C pass 0.6888 ns (at least 0), g_bank_ram[3].u_bank_ram.u_macro/A_DOUT[27] to u_mbist.g_bank_comparator[3].u_comparator.captured_data[27]$_DFFE_PP0P_/D
+   hold/func/fast_1p32V_m40C pass 0.070532 ns (at least 0), u_point_path.u_projector.u_reciprocal.g_stage[4].tag_q[14]$_DFF_PP0_/Q to u_window.u_drain.entry_row_end[0]$_DFFE_PP0P_/SCD
+   port_skew/func/slow_1p08V_125C/clk pass 0.099951 ns (at most 0.5), u_window.u_fill.rect_data[0]$_DFFE_PP0P_/CLK at 1.668, mean 1.568; 0 of 193 port registers over
 
-The project's own checks passed after it: the floorplan check with the pin
-contract on the layout (the check of the LEF came in a later commit), the
-scan shift through all eight chains, the four-state run, the exception
-accounting (390 endpoints, none outside its reason) and the view check
-(every figure within 1.8 ps) with their self-tests. ``make ci`` on a clean
-clone with an empty HOME passed 13 of 13 steps in 335 s.
+The project's own checks passed after it::
+
+   pin access bands: 9, 0 wires or vias of the block inside them
+   abstract: 6 layers obstructed but for the keep-out and 9 pin bands, 151 of 151 pins clear at the edge
+   floorplan check: 0 misses
+   14 exceptions, 390 excepted endpoints (func 134, mbist 134, scan_shift 122), 0 outside their reason, 0 other failures
+   build/views/glasseye_ldc_func_fast.lib against build/flow/reports/port_timing_func_fast.tsv: 580 figures compared, 0 misses, 2 arcs in the model only
+
+with the scan shift through all eight chains, the four-state run and every
+self-test. ``make ci`` on a clean clone of the same commit with an empty
+HOME passed 13 of 13 steps in 328 s.
 
 The release run on the final tree is in the run record "Release 1.1".
 
 Not checked
 -----------
 
-The contract's pitch suits a neighbour whose tracks start on the same
-grid as ours. We did not route a neighbour or a chip-level bus to the pins.
+The contract's pitch suits a neighbour whose tracks start on the same grid
+as ours, with the block unturned. We did not route a neighbour or a
+chip-level bus to the pins, so pin access rests on the bands and the
+checks above, not on a chip router's run.

@@ -190,3 +190,43 @@ figure.
      - 0
      - 576,830
      - Pin contract
+   * - clean clone of the first 1.1 documents
+     - 4905639
+     - sign-off (PASS), then --release (PASS)
+     - +0.686
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 576,830
+     - Pin contract
+   * - pin access bands from the floorplan, over the pins
+     - not committed
+     - ECO round (failed, 151 shorts)
+     - +0.519
+     - 0
+     - +0.046
+     - 0
+     - 151
+     - --
+     - Pin contract
+   * - bands short of the pins, pins 2.00 um long
+     - not committed
+     - sign-off slack only (utilization 53.03%, check failed)
+     - +0.736
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - --
+     - Pin contract
+   * - bands at global route, pins 0.72 um
+     - ff65a3d
+     - sign-off (PASS)
+     - +0.689
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 576,769
+     - Pin contract

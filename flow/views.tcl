@@ -62,11 +62,13 @@ set bands [lmap box $bands {
 }]
 write_abstract_lef $views_dir/glasseye_ldc.lef
 
-# The Metal1 rail on the keep-out's top edge is centred on that edge, so a
-# band of half the rail's width (0.22 um) is taken from its free corner.
+# The Metal1 rail on the keep-out's top edge is centred on that edge, so on
+# Metal1 a band of half the rail's width (0.22 um) is taken from the free
+# corner. Every other layer leaves the whole keep-out free.
 set rail_band [expr {round(0.22 * $dbu)}]
 lassign $keepout_box left bottom right top
-set free_keepout [list [expr {$left + $rail_band}] $bottom $right [expr {$top - $rail_band}]]
+set free_keepout $keepout_box
+set free_keepout_metal1 [list $left $bottom $right [expr {$top - $rail_band}]]
 
 proc overlaps {a b} {
     lassign $a ax1 ay1 ax2 ay2
@@ -101,7 +103,6 @@ proc subtract {boxes cut} {
 # out of the pin bands, but for a pin's own wire inside the pin, so the
 # cover hides no metal. Nothing of the writer's abstract, pins included,
 # may reach into the keep-out.
-set free_areas [concat [list $free_keepout] $bands]
 set handle [open $views_dir/glasseye_ldc.lef]
 set lef [read $handle]
 close $handle
@@ -115,9 +116,13 @@ foreach {match layer} [regexp -all -inline {LAYER (\S+) ;} [string range $lef {*
     }
 }
 set in_keepout 0
-foreach {match x1 y1 x2 y2} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $lef] {
-    set shape [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
-    incr in_keepout [overlaps $shape $free_keepout]
+set layer ""
+foreach line [split $lef \n] {
+    regexp {^\s*LAYER (\S+) ;} $line -> layer
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+        set shape [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+        incr in_keepout [overlaps $shape [expr {$layer eq "Metal1" ? $free_keepout_metal1 : $free_keepout}]]
+    }
 }
 if {$in_keepout} {
     error "$in_keepout shapes of the abstract lie in the keep-out"
@@ -125,12 +130,12 @@ if {$in_keepout} {
 
 # So every layer that the block uses is obstructed over the whole die but
 # for the free areas.
-set cover [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
-foreach area $free_areas {
-    set cover [subtract $cover $area]
-}
 set obs "\n  OBS\n"
 foreach layer $layers {
+    set cover [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+    foreach area [concat [list [expr {$layer eq "Metal1" ? $free_keepout_metal1 : $free_keepout}]] $bands] {
+        set cover [subtract $cover $area]
+    }
     append obs "    LAYER $layer ;\n"
     foreach box $cover {
         append obs "     RECT [join [lmap value $box {format %.3f [expr {double($value) / $dbu}]}]] ;\n"
@@ -140,5 +145,5 @@ append obs "  END\n"
 set handle [open $views_dir/glasseye_ldc.lef w]
 puts -nonewline $handle [string replace $lef {*}$obs_range $obs]
 close $handle
-puts [format "abstract written: %d layers obstructed in %d boxes, keep-out (%.2f %.2f %.2f %.2f) and %d pin bands free" \
-    [llength $layers] [llength $cover] {*}[lmap value $free_keepout {expr {double($value) / $dbu}}] [llength $bands]]
+puts [format "abstract written: %d layers obstructed, keep-out (%.2f %.2f %.2f %.2f) and %d pin bands free" \
+    [llength $layers] {*}[lmap value $free_keepout {expr {double($value) / $dbu}}] [llength $bands]]

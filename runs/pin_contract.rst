@@ -135,6 +135,15 @@ The final run places exactly as c7f6c62 (the stitched DEF equal byte for
 byte, 52.9%) and routes every pin from its inner end on its own track, with
 no overflow and no marker.
 
+A second review of that abstract found its cover 0.22 um too wide at the
+keep-out: strips along the keep-out's west edge (x 1,625.28 to 1,625.50) and
+north edge (y 328.64 to 328.86) were obstructed on all six layers, 163 um2 a
+layer, where only Metal1 holds half a rail along the north edge. The cover
+now leaves the whole keep-out free on every layer but that Metal1 band, and
+the check takes the keep-out from the layout's own hard blockage, not from
+the outline with a margin. On the earlier abstract it reports the keep-out
+obstructed on each of the six layers. The layout did not change.
+
 .. image:: ../doc/images/routed.png
    :width: 600
 
@@ -201,8 +210,8 @@ Sign-off
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 4d2bec0
 (8 threads, beside the lock) rebuilt everything from synthesis in 21
-minutes, with a final DEF and LEF equal byte for byte to those of the final
-run above::
+minutes, with a final DEF equal byte for byte to that of the final run
+above (its LEF still had the cover 0.22 um too wide at the keep-out)::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  placement    3 of 3 items passed, 20 s

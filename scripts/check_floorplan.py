@@ -311,6 +311,7 @@ PIN_LENGTH_UM = 0.72
 ACCESS_DEPTH_UM = 0.72
 LAYER_SPACING_UM = 0.21
 HALF_WIDTH_UM = 0.10
+RAIL_BAND_UM = 0.22
 TOLERANCE_UM = 0.0005
 
 
@@ -450,20 +451,20 @@ def access_band(die, edge, low, high):
 
 def check_abstract_obstructions(abstract, rows, keepout, check):
     """Every layer is obstructed over the die but for the keep-out and the
-    pin access bands, and nothing obstructs a pin's outer part."""
+    pin access bands, and nothing obstructs a pin's outer part. The keep-out
+    is the layout's own hard blockage. On Metal1 its top 0.22 um holds half
+    of a rail, which stays obstructed."""
     bands = [access_band(abstract.die, row["edge"], row["first"] - row["pitch"] / 2,
                          row["first"] + (len(row["ports"]) - 0.5) * row["pitch"]) for row in rows]
-    margin = 1.0
-    free_keepout = Box(keepout.x1 + margin, abstract.die.y1, abstract.die.x2, keepout.y2 - margin)
-    loose_keepout = Box(keepout.x1 - margin, abstract.die.y1, abstract.die.x2, keepout.y2 + margin)
     check.expect(set(SIGNAL_LAYERS) <= set(abstract.obstructions),
                  f"the abstract obstructs only {sorted(abstract.obstructions)}")
     for layer, boxes in sorted(abstract.obstructions.items()):
+        free_keepout = keepout if layer != "Metal1" else Box(keepout.x1, keepout.y1, keepout.x2, keepout.y2 - RAIL_BAND_UM)
         check.expect(not any(box.overlaps(free_keepout) for box in boxes), f"{layer} is obstructed in the keep-out")
         for band in bands:
             check.expect(not any(box.overlaps(band) for box in boxes),
                          f"{layer} is obstructed in the pin band at {band.x1:.2f} {band.y1:.2f}")
-        pieces = [box for box in boxes] + bands + [loose_keepout]
+        pieces = [box for box in boxes] + bands + [free_keepout]
         uncovered = abstract.die.area() - union_area([Box(max(box.x1, abstract.die.x1), max(box.y1, abstract.die.y1),
                                                           min(box.x2, abstract.die.x2), min(box.y2, abstract.die.y2))
                                                       for box in pieces])
@@ -612,9 +613,11 @@ def main():
                      f"the abstract is {abstract.die.x2} x {abstract.die.y2} um")
         check_pin_contract(abstract, pin_contract, None, check, view="abstract pin")
         core_width = design.core.x2 - design.core.x1
-        keepout = Box(design.core.x2 - core_width / 5, design.core.y1,
+        planned = Box(design.core.x2 - core_width / 5, design.core.y1,
                       design.core.x2, design.core.y1 + (design.core.y2 - design.core.y1) / 4)
-        check_abstract_obstructions(abstract, pin_contract, keepout, check)
+        blockages = [box for box in design.placement_blockages if box.covers(planned)]
+        if check.expect(len(blockages) == 1, f"{len(blockages)} hard blockages cover the keep-out"):
+            check_abstract_obstructions(abstract, pin_contract, blockages[0], check)
     check_chains(design, arguments.chains, check, arguments.routed)
     check_settings(arguments.flow, check)
 

@@ -230,3 +230,13 @@ figure.
      - 0
      - 576,769
      - Pin contract
+   * - release 1.1, clean clone
+     - a1ae0d9
+     - sign-off (PASS), then --release (PASS)
+     - +0.689
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 576,769
+     - Release 1.1

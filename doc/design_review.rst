@@ -175,3 +175,62 @@ Second review
      - D travels with the tokens, so a normal ``sof`` needs only its slots
        free. Latency is measured across two back-to-back frames.
      - ``workload`` (two frames back to back, FIGURE point_latency_cycles)
+
+Pin contract and abstract
+-------------------------
+
+The pin contract and the abstract of release 1.1 were reviewed twice by a
+reader who had the requirements, the specification, the integration notes
+and the built views, and no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - The router's wrong-way jogs at the pins were merged into obstructions
+       across whole groups (Metal3 x 0.38 to 0.58 over all 20 depth pins),
+       leaving 0.06 to 0.10 um2 of each pin free, under the least area of
+       0.144 um2.
+     - serious
+     - Each group has an access band in which the block has no metal but its
+       pins, and the block's router meets each pin at its inner end on its
+       own track.
+     - floorplan check on the routed layout (``pin access bands``) and its
+       self-test with a wire in a band
+   * - 18
+     - ``scan_out[6]`` was obstructed over its whole area by the Via3 on its
+       centre, so a chip router could not reach it.
+     - serious
+     - As for 17.
+     - floorplan check on the LEF (``151 of 151 pins clear at the edge``)
+   * - 19
+     - The abstract left 0.73 to 0.99 mm2 of every signal layer open between
+       the block's shapes, where the integration notes said the block was
+       obstructed.
+     - moderate
+     - The abstract obstructs every layer that the block uses over the whole
+       die except the access bands and the keep-out.
+     - floorplan check on the LEF and its self-test with an obstruction in a
+       band
+   * - 20
+     - The contract asked only for the block's corner on the chip's grid. The
+       die is 4,248.83 Metal4 tracks wide and 3,065.81 Metal3 tracks high, so
+       a mirrored block puts its pins off the grid.
+     - minor
+     - The block must be placed unturned (R0), as the specification and the
+       integration notes now say.
+     - none (a placement rule for the chip)
+   * - 21
+     - The abstract's cover obstructed 0.22 um strips along the keep-out's
+       west and north edges on all six layers, 163 um2 a layer, where only
+       Metal1 holds half a rail.
+     - minor
+     - The cover leaves the keep-out free on every layer but that Metal1 band.
+     - floorplan check, with the keep-out taken from the layout's hard
+       blockage

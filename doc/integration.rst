@@ -27,7 +27,7 @@ corner loaded and without the SDC's driving cells.
 view                                  mode        corner  conditions                       target
 ====================================  ==========  ======  ===============================  ==============
 ``glasseye_ldc.gds``                  all         --      routed layout, kit cells merged  ``make views``
-``glasseye_ldc.lef``                  all         --      abstract, keep-out free          ``make views``
+``glasseye_ldc.lef``                  all         --      abstract, keep-out, bands free   ``make views``
 ``glasseye_ldc.v``                    all         --      netlist without fill cells       ``make views``
 ``glasseye_ldc_slow.spef``            all         slow    extracted wires, C times 1.12    ``make views``
 ``glasseye_ldc_fast.spef``            all         fast    extracted wires, C times 0.88    ``make views``

@@ -141,8 +141,9 @@ track grids. The die is not a whole number of tracks wide or high, so a
 mirrored block puts its pins off the grid. The LEF's obstructions carry no
 DESIGNRULEWIDTH, so a chip router may hold its wires to the wide-metal
 spacing (up to 0.60 um on Metal2 to Metal5 beside a run of 10 um or more)
-from the block's edge. Apart from the pins, the block's own metal stays at
-least 2.2 um inside the die edge (routed layout of the flow).
+from the block's edge. Apart from the pins and the wires that join them,
+the block's own metal stays at least 2.2 um inside the die edge (routed
+layout of the flow).
 
 The supply pins are TopMetal1 straps (see Power grid). ``ring_rst_n`` and
 ``rst_n`` are asynchronous, ``scan_mode`` is static and

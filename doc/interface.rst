@@ -80,9 +80,14 @@ address  name                 access  reset     content
                                                 reads the next entry
 0x0C     ``status``           R/W1C   0x0000    sticky: 0 ``short_line``, 1 ``long_line``,
                                                 2 ``early_sof``, 3 ``extra_line``,
-                                                4 ``wait_sof``, 5 ``point_dropped``
+                                                4 ``wait_sof``, 5 ``point_dropped``,
+                                                6 ``near_range`` (release 1.2)
 0x0D     ``drop_count``       R/W     0x0000    dropped points, saturates at 0xFFFF;
                                                 any write clears it
+0x0E     ``min_range``        RW      0x0000    release 1.2: near limit, in the range's
+                                                units (0.25 mm per LSB); a pixel whose
+                                                range is below it is near; taken by the
+                                                next ``sof``
 0x10     ``bist_status``      R       0x0000    5:0 fail bit of RAM 0 to 5, 8 done,
                                                 9 running
 0x11     ``bist_control``     RW      0x0000    2:0 RAM whose expected data is inverted,
@@ -119,6 +124,12 @@ ring access during a core reset        no request is pushed; the packet passes a
 ring access during a ring reset        input ignored, ``ring_out_valid`` low
 register write and a frame in flight   fx, fy, cx, cy and ``fill_threshold`` act from
                                        the next point or row; D from the next ``sof``
+``min_range`` write and a frame in     release 1.2: the frame keeps the value it took
+flight                                 at its ``sof``; the write acts from a later
+                                       ``sof``, by the rule at the ports in the
+                                       specification's Configuration changes
+near event and a ``status`` write of   release 1.2: bit 6 stays set, as for the other
+1 to bit 6 in one cycle                events
 BIST and traffic                       traffic stops when the synchronized
                                        ``mbist_en`` rises; what was in flight is lost
 ``sof`` and ``eol`` on one word        pixel (0, 0) ends line 0; a short line

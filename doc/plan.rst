@@ -48,6 +48,23 @@ A frame is *open* from its ``sof`` word until the ``eol`` word of line 239.
 Words that arrive while no frame is open, other than after a reset, are lines
 240 and beyond (see Frame and marker errors).
 
+Near pixels (release 1.2). A pixel of an open frame inside the grid (column 0
+to 319, line 0 to 239) whose range is below the frame's working copy of the
+``min_range`` register (unsigned, compared as 16-bit words) is a *near*
+pixel. Its point is 0 (X, Y and Z) with its ``sof`` and ``eol`` markers, at
+the usual latency. Its token flows as every other token does, so markers,
+release and frame end are unchanged. It writes nothing to the window, adds
+nothing to ``drop_count``, leaves ``point_dropped`` alone and sets the status
+bit ``near_range``. Pixels beyond column 319, pixels of lines 240 and beyond,
+and words dropped while waiting for ``sof`` keep their outcome and never set
+``near_range``. With ``min_range`` at 0 no pixel is near, and every output
+stream and register read equals that of release 1.1.
+
+The working copy is taken from ``min_range`` as each ``sof`` pixel leaves P0,
+as D is, and the ``sof`` pixel itself is judged by the value it takes. A
+write therefore acts from a frame boundary and never within a frame, whatever
+the back-pressure; Configuration changes states which frame a write reaches.
+
 Pipeline
 --------
 
@@ -118,7 +135,8 @@ at 0.5 mm per LSB is p / 2^16 rounded half away from zero:
 - p < 0: -((-p + 2^15) >> 16)
 
 The result always fits a signed 16-bit word. The point is {Z, Y, X} with X in
-bits 15:0. A pixel beyond column 319 or row 239 gives the point 0.
+bits 15:0. A pixel beyond column 319 or row 239 gives the point 0, and so
+does a near pixel (release 1.2).
 
 Projector
 ---------
@@ -199,7 +217,10 @@ holds: Z <= 0; (u', v') is off the output grid; v' < L - D or v' > L + D,
 where L is the point's own line and D the frame's displacement. Each drop adds
 one to the saturating ``drop_count`` register and sets the status bit
 ``point_dropped``. Pixels beyond column 319 or row 239 write nothing and are
-not counted.
+not counted. Near pixels (release 1.2) are treated as pixels beyond column
+319 are: their tokens pass S0 to S4 with the ``point`` flag low, so they
+write nothing, are not counted and leave a hole that the drain fills from
+agreeing neighbours like any other.
 
 Tokens, release and the window slots
 ------------------------------------
@@ -282,11 +303,14 @@ pixel of line 240 or beyond    point 0, no splat, no release                 ``e
 words before the first         accepted and dropped, no point                ``wait_sof``
 ``sof`` after a core reset
 point dropped from the window  see Splat engine, counted in ``drop_count``   ``point_dropped``
+near pixel (release 1.2)       point 0, no splat, not counted, token and     ``near_range``
+                               markers as usual
 =============================  ============================================  ===============
 
 Status bits are sticky and cleared by writing 1. Once a frame has ended,
 every later pixel up to the next ``sof`` sets only ``extra_line``, whatever
-its column or markers.
+its column or markers. A near pixel sets only ``near_range``; a pixel beyond
+column 319 sets ``long_line`` even when its range is below ``min_range``.
 
 Configuration changes
 ---------------------
@@ -299,6 +323,25 @@ written between frames: a line in progress may use old or new entries for its
 remaining columns, and the next line start fetches again. The
 ``displacement`` register is taken by the next ``sof`` and may be written at
 any time.
+
+``min_range`` (release 1.2) is taken like D, by each ``sof`` pixel as it
+leaves P0, and may be written at any time. The register file carries a write
+out on one core edge, after the command word has entered on ``ring_in`` and
+before its answer leaves on ``ring_out``. The ``sof`` pixel leaves P0 on the
+edge after its acceptance when nothing stalls it, and in any case at least
+five edges before its point is taken on the point port. At the ports:
+
+- a write whose answer has left on ``ring_out`` before the edge that accepts
+  a ``sof`` word acts from that frame on;
+- a write whose command word enters on ``ring_in`` after the edge that takes
+  that frame's ``sof`` point leaves the frame on the old value and acts from
+  the next ``sof`` on;
+- for a write between the two, either frame may be the first. With
+  ``point_ready`` high and no line-start wait this is only a write carried
+  out on the accepting edge itself; back-pressure widens it up to the edge
+  five before the ``sof`` point is taken.
+
+Within a frame every pixel is judged by the same value.
 
 Register ring
 -------------

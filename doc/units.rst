@@ -95,6 +95,11 @@ Status events
 ``event_*`` are one-cycle pulses that set the sticky bits of ``status``;
 ``event_point_dropped`` also counts in ``drop_count``. They may be high on
 consecutive cycles.
+From release 1.2 P0 also registers ``event_near_range`` with its other
+events, on the free clock, and the register file keeps status bit 6 on the
+free clock with the other status bits. ``min_range`` sits with the other
+configuration registers on the register file's gated clock, and its working
+copy in P0 on the free clock.
 
 RAM ports
 ---------

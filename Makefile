@@ -55,6 +55,7 @@ FORCE:
 
 include $(wildcard tools/*.mk)
 include $(wildcard ci.mk)
+include $(wildcard eco/*/eco.mk)
 
 .DEFAULT_GOAL := all
 

@@ -1,0 +1,106 @@
+{
+  "top": "glasseye_ldc",
+  "files": [
+    "build/eco/near_range/src/rtl/clock_gate.sv",
+    "build/eco/near_range/src/rtl/sync_2ff.sv",
+    "build/eco/near_range/src/rtl/reset_sync.sv",
+    "build/eco/near_range/src/rtl/ray_ram.sv",
+    "build/eco/near_range/src/rtl/window_ram.sv",
+    "build/eco/near_range/src/rtl/reset_copy.sv",
+    "build/eco/near_range/src/rtl/gray_sync.sv",
+    "build/eco/near_range/src/rtl/async_fifo.sv",
+    "build/eco/near_range/src/rtl/ring_framer.sv",
+    "build/eco/near_range/src/rtl/ring_node.sv",
+    "build/eco/near_range/src/rtl/register_file.sv",
+    "build/eco/near_range/src/rtl/mbist_comparator.sv",
+    "build/eco/near_range/src/rtl/mbist_controller.sv",
+    "build/eco/near_range/src/rtl/reciprocal.sv",
+    "build/eco/near_range/src/rtl/projector.sv",
+    "build/eco/near_range/src/rtl/pixel_input.sv",
+    "build/eco/near_range/src/rtl/ray_interpolator.sv",
+    "build/eco/near_range/src/rtl/point_converter.sv",
+    "build/eco/near_range/src/rtl/point_output.sv",
+    "build/eco/near_range/src/rtl/point_path.sv",
+    "build/eco/near_range/src/rtl/window_sweep.sv",
+    "build/eco/near_range/src/rtl/window_bank_port.sv",
+    "build/eco/near_range/src/rtl/window_slots.sv",
+    "build/eco/near_range/src/rtl/splat_engine.sv",
+    "build/eco/near_range/src/rtl/drain_clear_queue.sv",
+    "build/eco/near_range/src/rtl/drain_fill.sv",
+    "build/eco/near_range/src/rtl/drain_engine.sv",
+    "build/eco/near_range/src/rtl/window_unit.sv",
+    "build/eco/near_range/src/rtl/glasseye_ldc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "glasseye_ldc_tb",
+    "files": [
+      "build/eco/near_range/src/tb/ring_agent.sv",
+      "build/eco/near_range/src/tb/glasseye_ldc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/near_range/src/tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload +cases=build/eco/near_range/src/tests/cases",
+      "+test=backpressure +seed=3 +cases=build/eco/near_range/src/tests/cases",
+      "+test=core_reset +cases=build/eco/near_range/src/tests/cases",
+      "+test=ring_reset +cases=build/eco/near_range/src/tests/cases",
+      "+test=bank_pressure +cases=build/eco/near_range/src/tests/cases",
+      "+test=registers +cases=build/eco/near_range/src/tests/cases",
+      "+test=markers +cases=build/eco/near_range/src/tests/cases",
+      "+test=early_sof +cases=build/eco/near_range/src/tests/cases",
+      "+test=d_change +cases=build/eco/near_range/src/tests/cases",
+      "+test=grid_reload +cases=build/eco/near_range/src/tests/cases",
+      "+test=bist +cases=build/eco/near_range/src/tests/cases",
+      "+test=bist_inject +seed=5 +cases=build/eco/near_range/src/tests/cases"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco/near_range/src/model/glasseye_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/glasseye_ldc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -53,9 +53,9 @@ $(FLOW_DIR)/stamps/%.sha: $$($$*_inputs) FORCE
 
 FORCE:
 
+include $(wildcard eco/*/eco.mk)
 include $(wildcard tools/*.mk)
 include $(wildcard ci.mk)
-include $(wildcard eco/*/eco.mk)
 
 .DEFAULT_GOAL := all
 

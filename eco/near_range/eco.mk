@@ -12,7 +12,7 @@ eco_src_inputs := $(sort $(shell find rtl tb model tests -type f -not -name '*.p
 
 $(ECO_DIR)/stamps/%.sha: $$(eco_$$*_inputs) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(eco_$*_inputs) > $@.new
+	@{ echo "mode $(SDC_MODE)"; sha256sum $(eco_$*_inputs); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Each patch must apply exactly, with no fuzz and no offset left unnoticed.

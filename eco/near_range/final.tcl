@@ -37,7 +37,9 @@ puts [format "ECO routed: worst setup slack %.3f, worst hold slack %.3f" $setup 
 
 # TIMING ROUND
 # Only new cells may change size and only buffers may be added, so every
-# old cell is held. The round runs at both corners with the flow's hold
+# old cell is held, and so is every net that the ECO did not touch: paths
+# of 1.1 that stood under the round's margins keep their layout. The round
+# runs at both corners with the flow's hold
 # margin of 50 ps, on the extracted wires. The setup margin of 0.4 ns lets
 # it take the new loads off long old nets, such as P0's valid flag, whose
 # paths into the column engine lost 0.4 ns to them; no path of 1.1 stood
@@ -51,7 +53,14 @@ foreach inst [$block getInsts] {
         set before([$inst getName]) 1
     }
 }
+set held_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![flagged $net eco_touched]} {
+        lappend held_nets [get_nets [$net getName]]
+    }
+}
 set_dont_touch [lmap inst $old_cells {get_cells [$inst getName]}]
+set_dont_touch $held_nets
 
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -85,6 +94,7 @@ foreach inst $locked {
 }
 check_placement
 unset_dont_touch [lmap inst $old_cells {get_cells [$inst getName]}]
+unset_dont_touch $held_nets
 
 set rerouted 0
 foreach net [$block getNets] {

@@ -133,23 +133,27 @@ $(VIEWS_DIR)/glasseye_ldc_%.spef: $(FLOW_DIR)/final.%.spef
 	cp $< $@
 
 # SIGN-OFF
-# The configuration reads the layout from build/flow. After the whole run
-# come the project's own checks on the routed layout. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
-SIGNOFF_OUT := build/signoff/glasseye_ldc
+# Release 1.1 is signed off from build/flow, then the near-range ECO on its
+# routed database from build/eco/near_range, each followed by the project's
+# own checks. SIGNOFF_FLAGS=--record writes the runs' figures to
+# runs/signoff.csv.
+SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_MISSES := $(SIGNOFF_OUT).misses
+SIGNOFF_MISSES := $(SIGNOFF_OUT)/misses.txt
 OWN_CHECKS := $(shell grep -s -l '^own-checks:' ci.mk)
 
-signoff: layout views
+signoff: layout views eco-views
 	@test "$(FLOW_DIR)" = build/flow || { echo "sign-off reads build/flow, not $(FLOW_DIR)"; exit 1; }
-	@mkdir -p $(dir $(SIGNOFF_OUT)) && rm -f $(SIGNOFF_MISSES)
-	signoff run signoff/glasseye_ldc.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
-	    || echo "signoff run" >> $(SIGNOFF_MISSES)
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_MISSES)
+	signoff run signoff/glasseye_ldc.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc $(SIGNOFF_FLAGS) \
+	    || echo "signoff run glasseye_ldc" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_MISSES)
 	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory own-checks \
 	    CHECK_LAYOUT=$(FLOW_DIR)/final.odb CHECK_DEF=$(FLOW_DIR)/final.def \
 	    || echo own-checks >> $(SIGNOFF_MISSES),@echo "no own-checks target")
+	signoff run signoff/glasseye_ldc_near_range.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_near_range \
+	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_near_range" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory eco-own-checks || echo eco-own-checks >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed: $$(cat $(SIGNOFF_MISSES) | paste -sd,)"; exit 1; fi
 
 # FLOORPLAN CHECK

@@ -4,11 +4,11 @@ CI_THREADS ?= 4
 CI_TIMEOUT ?= 1800
 CHECK_DEF  ?= $(FLOW_DIR)/6_stitch.def
 
-CI_STEPS := ci-model ci-cases ci-signoff flow-ci equivalence ci-signoff-early \
+CI_STEPS := ci-model ci-cases ci-signoff ci-eco-signoff flow-ci equivalence ci-signoff-early \
             check-floorplan check-floorplan-selftest scan-shift xprop \
             equivalence-selftest scan-shift-selftest xprop-selftest
 
-.PHONY: ci own-checks ci-model ci-cases ci-signoff ci-signoff-early check-floorplan-layout check-abstract-selftest
+.PHONY: ci own-checks ci-model ci-cases ci-signoff ci-eco-signoff ci-signoff-early check-floorplan-layout check-abstract-selftest
 .PHONY: check-bands-selftest
 
 # CONTINUOUS INTEGRATION
@@ -42,6 +42,11 @@ ci-cases:
 ci-signoff:
 	signoff run signoff/glasseye_ldc.toml -j $(CI_THREADS) \
 	    --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+# The near-range ECO's sources are the patched copies under build/.
+ci-eco-signoff: eco-sources
+	signoff run signoff/glasseye_ldc_near_range.toml -j $(CI_THREADS) \
+	    --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
 
 ci-signoff-early: $(FLOW_DIR)/7_detail.odb
 	signoff run signoff/glasseye_ldc.toml -j $(CI_THREADS) \

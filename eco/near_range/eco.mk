@@ -5,6 +5,8 @@
 ECO_NAME    := near_range
 ECO_DIR     ?= build/eco/near_range
 ECO_SRC     := $(ECO_DIR)/src
+ECO_FLOW    := $(ECO_DIR)/flow
+ECO_VIEWS   := $(ECO_DIR)/views
 ECO_PATCHES := $(wildcard $(addprefix eco/near_range/,rtl.patch model.patch tb.patch cases.patch))
 ECO_JSON    := eco/near_range/design.json
 
@@ -33,3 +35,41 @@ eco-sources: $(ECO_SRC)/applied.txt
 # The patched bench on the patched RTL, in Verilator as sign-off runs it.
 eco-sim: eco-sources
 	$(MAKE) --no-print-directory sim-verilator DESIGN_JSON=$(ECO_JSON) SIM_DIR=$(ECO_DIR)/sim
+
+# FROZEN EXCEPTIONS
+# The ECO configuration names every new flop, new clock buffer and removed
+# gate. The committed list is generated from the layout's reports and must
+# equal a fresh one.
+ECO_FROZEN := eco/near_range/frozen.toml
+ECO_REPORTS = $(ECO_FLOW)/reports
+
+.PHONY: eco-frozen eco-frozen-check eco-frozen-selftest
+eco-frozen: $(ECO_FLOW)/final.odb
+	python3 scripts/eco_frozen.py --cells $(ECO_REPORTS)/eco_cells.txt --removed $(ECO_REPORTS)/eco_removed.txt \
+	    --out $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_FLOW)/final.odb
+	python3 scripts/eco_frozen.py --cells $(ECO_REPORTS)/eco_cells.txt --removed $(ECO_REPORTS)/eco_removed.txt \
+	    --out $(ECO_REPORTS)/frozen.toml
+	diff $(ECO_FROZEN) $(ECO_REPORTS)/frozen.toml
+
+# A removed gate missing from the layout's report must fail the check.
+eco-frozen-selftest: $(ECO_FLOW)/final.odb
+	sed 1d $(ECO_REPORTS)/eco_removed.txt > $(ECO_REPORTS)/eco_removed_short.txt
+	python3 scripts/eco_frozen.py --cells $(ECO_REPORTS)/eco_cells.txt --removed $(ECO_REPORTS)/eco_removed_short.txt \
+	    --out $(ECO_REPORTS)/frozen_short.toml
+	! diff $(ECO_FROZEN) $(ECO_REPORTS)/frozen_short.toml
+
+# OWN CHECKS ON THE ECO LAYOUT
+# The block's own checks, with its scan chains, its RTL and its views, and
+# the equivalence of the ECO's netlist with the patched RTL.
+eco_check_vars = FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) CHECK_DIR=$(ECO_DIR)/checks \
+    CHECK_LAYOUT=$(ECO_FLOW)/final.odb CHECK_DEF=$(ECO_FLOW)/final.def CHECK_CHAINS=$(ECO_FLOW)/scan_chains.tsv \
+    RTL_FILES="$(eco_rtl_files)" -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/1_synth.v
+
+eco_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["files"]))')
+
+.PHONY: eco-own-checks
+eco-own-checks: eco-views
+	$(MAKE) --no-print-directory $(eco_check_vars) own-checks equivalence
+	$(MAKE) --no-print-directory eco-frozen-check eco-frozen-selftest

@@ -1,12 +1,9 @@
 # NEAR-RANGE ECO ON THE ROUTED 1.1 DATABASE
 # Synthesis of the patched RTL runs in gatesyn with the frozen script and
 # settings; each layout step runs in laypnr from the checkpoint before it.
-ECO_FLOW   ?= $(ECO_DIR)/flow
-ECO_VIEWS  ?= $(ECO_DIR)/views
 ECO_START  := $(FLOW_DIR)/final.odb
 ECO_CHAINS := $(FLOW_DIR)/scan_chains.tsv
 
-eco_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["files"]))')
 eco_liberty := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/, \
         RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib)

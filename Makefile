@@ -142,7 +142,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := $(SIGNOFF_OUT)/misses.txt
 OWN_CHECKS := $(shell grep -s -l '^own-checks:' ci.mk)
 
-signoff: layout views eco-views
+signoff: layout views eco
 	@test "$(FLOW_DIR)" = build/flow || { echo "sign-off reads build/flow, not $(FLOW_DIR)"; exit 1; }
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_MISSES)
 	signoff run signoff/glasseye_ldc.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc $(SIGNOFF_FLAGS) \

@@ -43,7 +43,7 @@ eco-sim: eco-sources
 ECO_FROZEN := eco/near_range/frozen.toml
 ECO_REPORTS = $(ECO_FLOW)/reports
 
-.PHONY: eco-frozen eco-frozen-check eco-frozen-selftest
+.PHONY: eco-frozen eco-frozen-check eco-frozen-selftest eco-picture
 eco-frozen: $(ECO_FLOW)/final.odb
 	python3 scripts/eco_frozen.py --cells $(ECO_REPORTS)/eco_cells.txt --removed $(ECO_REPORTS)/eco_removed.txt \
 	    --out $(ECO_FROZEN)
@@ -65,7 +65,8 @@ eco-frozen-selftest: $(ECO_FLOW)/final.odb
 # the equivalence of the ECO's netlist with the patched RTL.
 eco_check_vars = FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) CHECK_DIR=$(ECO_DIR)/checks \
     CHECK_LAYOUT=$(ECO_FLOW)/final.odb CHECK_DEF=$(ECO_FLOW)/final.def CHECK_CHAINS=$(ECO_FLOW)/scan_chains.tsv \
-    RTL_FILES="$(eco_rtl_files)" -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/1_synth.v
+    RTL_FILES="$(eco_rtl_files)" -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/1_synth.v \
+    -o $(ECO_FLOW)/scan_chains.tsv
 
 eco_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["files"]))')
 
@@ -73,3 +74,13 @@ eco_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 eco-own-checks: eco-views
 	$(MAKE) --no-print-directory $(eco_check_vars) own-checks equivalence
 	$(MAKE) --no-print-directory eco-frozen-check eco-frozen-selftest
+
+# PICTURE
+# The ECO layout with its cells framed by kind: new cones red, new flops
+# yellow, their clock buffers cyan, the timing round's buffers magenta.
+eco: eco-picture
+
+eco-picture: eco-layout
+	python3 scripts/eco_picture.py --gds $(ECO_FLOW)/final.gds --def $(ECO_FLOW)/final.def \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    --cells $(ECO_FLOW)/reports/eco_cells.txt --out $(ECO_FLOW)/eco_cells.png

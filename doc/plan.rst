@@ -309,8 +309,10 @@ near pixel (release 1.2)       point 0, no splat, not counted, token and     ``n
 
 Status bits are sticky and cleared by writing 1. Once a frame has ended,
 every later pixel up to the next ``sof`` sets only ``extra_line``, whatever
-its column or markers. A near pixel sets only ``near_range``; a pixel beyond
-column 319 sets ``long_line`` even when its range is below ``min_range``.
+its column or markers. A near pixel sets ``near_range`` and never
+``point_dropped``. Its markers count as any pixel's do, so a near pixel that
+ends a short line sets ``short_line`` too. A pixel beyond column 319 sets
+``long_line`` even when its range is below ``min_range``.
 
 Configuration changes
 ---------------------

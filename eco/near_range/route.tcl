@@ -30,7 +30,19 @@ foreach net [$block getNets] {
     }
     incr touched
 }
-global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
+# The router writes the congestion report only where there is overflow, so
+# the step stops on any edge in it.
+set congestion_report $flow_dir/reports/eco_congestion.rpt
+file delete -force $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+if {[file exists $congestion_report]} {
+    set handle [open $congestion_report]
+    set edges [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    if {$edges > 0} {
+        error "the ECO's global route overflows on $edges gcell edges, listed in $congestion_report"
+    }
+}
 
 puts "ECO route: $touched touched nets routed again"
 detailed_route \

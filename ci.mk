@@ -4,7 +4,7 @@ CI_THREADS ?= 4
 CI_TIMEOUT ?= 1800
 CHECK_DEF  ?= $(FLOW_DIR)/6_stitch.def
 
-CI_STEPS := ci-model ci-cases ci-signoff ci-eco-signoff flow-ci equivalence ci-signoff-early \
+CI_STEPS := ci-model ci-cases ci-signoff eco-model eco-cases-check ci-eco-signoff flow-ci equivalence ci-signoff-early \
             check-floorplan check-floorplan-selftest scan-shift xprop \
             equivalence-selftest scan-shift-selftest xprop-selftest
 

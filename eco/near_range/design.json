@@ -75,11 +75,11 @@
       "+test=bank_pressure +cases=build/eco/near_range/src/tests/cases",
       "+test=registers +cases=build/eco/near_range/src/tests/cases",
       "+test=markers +cases=build/eco/near_range/src/tests/cases",
-      "+test=early_sof +cases=build/eco/near_range/src/tests/cases",
-      "+test=d_change +cases=build/eco/near_range/src/tests/cases",
+      "+test=early_sof,d_change +cases=build/eco/near_range/src/tests/cases",
       "+test=grid_reload +cases=build/eco/near_range/src/tests/cases",
       "+test=bist +cases=build/eco/near_range/src/tests/cases",
-      "+test=bist_inject +seed=5 +cases=build/eco/near_range/src/tests/cases"
+      "+test=bist_inject +seed=5 +cases=build/eco/near_range/src/tests/cases",
+      "+test=near_range,near_edges,near_backpressure,near_short_line +seed=7 +cases=build/eco/near_range/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,8 +29,22 @@ $(ECO_SRC)/applied.txt: $(ECO_DIR)/stamps/src.sha
 	done
 	@find $(ECO_SRC) -name '*.orig' -o -name '*.rej' | grep . && { rm -rf $(ECO_SRC); exit 1; } || true
 
-.PHONY: eco-sources eco-sim
+.PHONY: eco-sources eco-sim eco-cases-patch eco-model eco-cases-check
 eco-sources: $(ECO_SRC)/applied.txt
+
+# The cases patch is generated from the patched model; write it again after
+# a change to the model patch. The check fails when the committed patch is
+# stale or edited.
+eco-cases-patch: eco-sources
+	scripts/eco_cases_patch.sh $(ECO_SRC) eco/near_range/cases.patch
+
+eco-cases-check: eco-sources
+	scripts/eco_cases_patch.sh $(ECO_SRC) $(ECO_DIR)/cases.patch
+	diff -q eco/near_range/cases.patch $(ECO_DIR)/cases.patch
+
+# The patched model's self-checks, in the patched tree.
+eco-model: eco-sources
+	cd $(ECO_SRC) && python3 -m pytest model -q -p no:cacheprovider
 
 # The patched bench on the patched RTL, in Verilator as sign-off runs it.
 eco-sim: eco-sources
@@ -84,3 +98,9 @@ eco-picture: eco-layout
 	python3 scripts/eco_picture.py --gds $(ECO_FLOW)/final.gds --def $(ECO_FLOW)/final.def \
 	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    --cells $(ECO_FLOW)/reports/eco_cells.txt --out $(ECO_FLOW)/eco_cells.png
+
+# Clock insertion and interface slack of the ECO layout, for the
+# integration notes.
+.PHONY: eco-interface
+eco-interface: eco-views
+	$(MAKE) --no-print-directory $(eco_check_vars) clock-insertion interface-slack

@@ -56,3 +56,51 @@ bank) occurs 298 times in the ``workload`` run and 62 to 96 times in each
 other case run, counted with a probe that is not part of the bench. A copy
 of the splat engine that takes the read register in exactly this case fails
 9 of the 12 runs.
+
+Near-range ECO (release 1.2)
+----------------------------
+
+Sign-off's ``coverage`` and ``mutants`` checks ran on the patched RTL and
+the patched bench in the ECO configuration
+(``signoff/glasseye_ldc_near_range.toml``): the default draw in the run that
+CI makes (``--only lock,design,bench,coverage,mutants``), and the draws of
+seeds 2 and 3 (``--only coverage,mutants --seed N``). Coverage was 100% of
+lines and 98.9% of branches on each. The default draw caught 28 of 30 and
+19 of 20; seed 2 caught 27 of 30 and 19 of 20; seed 3 caught 27 of 30 and
+18 of 20. No mutant in any of the three draws fell in the release 1.2
+logic; every survivor is in logic that 1.1 has too.
+
+=======  =========================================  ============================================
+draw     mutant                                     answer
+=======  =========================================  ============================================
+default  bank port A read enable ignores halt and   as in 1.1 (table above)
+         sweep (#1), ``queue_last`` never reset
+         (#14), ``reg_request_data`` on
+         ``!request_pop`` (#103)
+seed 2   bank port A read enable (#6), reciprocal   as in 1.1: the bank port and halt rows and
+         and drain ignore halt (#12, #90), core     the core reset synchronizer row
+         reset synchronizer stage 1 stuck at 1
+         (#20)
+seed 3   bank port A enabled in the port B BIST     as in 1.1: the BIST pass, ``scan_mode`` and
+         pass (#6), reset copy's ``scan_mode``      request spacing rows
+         bypass (#17), request spacing (#92)
+seed 3   ``sweep_done`` never reset (#90)           new check, see below
+seed 3   ``halt_held`` never reset (#24)            unanswered, reason below
+=======  =========================================  ============================================
+
+``sweep_done`` is high for one cycle, two edges before ``depth_ready`` rises
+at the end of the post-reset sweep. A core reset in that cycle left it high
+in the mutant, and ``depth_ready`` then rose 4 edges after the release
+instead of 244. The patched bench's ``core_reset`` run now starts with a
+core reset in each of the last four cycles of the sweep and requires the
+same 244 edges after each release. With the mutant written into a copy of
+``window_sweep.sv`` that run fails ("a core reset 3 edges before the
+sweep's end: depth_ready rose 4 edges after release, not 244"); on the
+patched RTL it passes.
+
+``halt_held`` is high only after BIST. Kept over a core reset, it blocks
+the sweep's first write on both ports of every bank, so words 0 and 240
+keep BIST's last background, 0x5555_5555. Both entries of that word have
+their valid bit (15) at 0, as the sweep's zeros do, and the splat engine
+and the drain read the Z of a valid entry only, so no output shows it. This
+is by reasoning; no run was made with the mutant.

@@ -241,16 +241,61 @@ diff -ruN a/tb/glasseye_ldc_tb.sv b/tb/glasseye_ldc_tb.sv
          for (int i = 0; i < 4; i++) read_before[i] = register_model[read_address[i]];
          reset_model();
          for (int i = 0; i < 5; i++) reset_value[i] = register_model[write_address[i]];
-@@ -753,7 +842,7 @@
+@@ -752,9 +841,52 @@
+         end
      endtask
  
++    // A core reset in each of the last four cycles of the post-reset sweep. After every release
++    // depth_ready must stay low for the whole sweep, as long as after a reset that met no sweep.
++    task automatic pulse_core_reset();
++        @(posedge clk);
++        #(period_ns / 3.0);
++        rst_n = 1'b0;
++        repeat (4) @(posedge clk);
++        #(period_ns / 2.0);
++        rst_n = 1'b1;
++    endtask
++
++    task automatic sweep_end_resets();
++        int release_cycle;
++        int full_sweep;
++        int edges;
++        pulse_core_reset();
++        release_cycle = cycle;
++        while (depth_ready !== 1'b1 && cycle - release_cycle < 400) begin
++            @(posedge clk);
++            #(period_ns / 4.0);
++        end
++        full_sweep = cycle - release_cycle;
++        if (full_sweep < 240) fail($sformatf("depth_ready rose %0d edges after a core reset, before the sweep's 240", full_sweep));
++        for (int early = 1; early <= 4; early++) begin
++            pulse_core_reset();
++            release_cycle = cycle;
++            repeat (full_sweep - early) @(posedge clk);
++            pulse_core_reset();
++            release_cycle = cycle;
++            while (depth_ready !== 1'b1 && cycle - release_cycle < 400) begin
++                @(posedge clk);
++                #(period_ns / 4.0);
++            end
++            edges = cycle - release_cycle;
++            if (edges != full_sweep)
++                fail($sformatf("a core reset %0d edges before the sweep's end: depth_ready rose %0d edges after release, not %0d",
++                               early, edges, full_sweep));
++        end
++        reset_model();
++        repeat (4) @(posedge ring_clk);
++    endtask
++
      task automatic test_core_reset();
 -        watchdog_deadline = 3.0e6;
 +        watchdog_deadline = $realtime + 3.0e6;
          power_on();
++        sweep_end_resets();
          read_case("workload");
          if (error_count > 0) return;
-@@ -789,10 +878,43 @@
+         load_grid(1'b0);
+@@ -789,10 +921,43 @@
          expect_model(ADDRESS_CY, "restored");
          outputs_silent = 1'b0;
  
@@ -295,7 +340,7 @@ diff -ruN a/tb/glasseye_ldc_tb.sv b/tb/glasseye_ldc_tb.sv
      task automatic test_ring_reset();
          realtime     base;
          realtime     assert_offset;
-@@ -801,7 +923,7 @@
+@@ -801,7 +966,7 @@
          logic        answered;
          logic        lost;
          logic [15:0] value;
@@ -304,7 +349,7 @@ diff -ruN a/tb/glasseye_ldc_tb.sv b/tb/glasseye_ldc_tb.sv
          power_on();
          read_case("reset_frame");
          if (error_count > 0) return;
-@@ -862,6 +984,74 @@
+@@ -862,6 +1027,74 @@
                  for (int round = 0; round < 4; round++) ring_reset_round(round);
              end
          join
@@ -379,7 +424,7 @@ diff -ruN a/tb/glasseye_ldc_tb.sv b/tb/glasseye_ldc_tb.sv
      endtask
  
      // A ring reset with reads of block_id still queued, then a grid_z read. That read must be carried
-@@ -904,9 +1094,9 @@
+@@ -904,9 +1137,9 @@
      endfunction
  
      task automatic test_registers();
@@ -391,7 +436,7 @@ diff -ruN a/tb/glasseye_ldc_tb.sv b/tb/glasseye_ldc_tb.sv
          logic [47:0] entry;
          logic [47:0] written [4];
          int          picks [4];
-@@ -915,18 +1105,21 @@
+@@ -915,18 +1148,21 @@
          logic [15:0] value;
          logic        answered;
          logic        lost;
@@ -416,7 +461,7 @@ diff -ruN a/tb/glasseye_ldc_tb.sv b/tb/glasseye_ldc_tb.sv
          foreach (writable[i]) begin
              foreach (patterns[j]) begin
                  write_register(writable[i], patterns[j]);
-@@ -945,14 +1138,18 @@
+@@ -945,14 +1181,18 @@
              write_register(unlisted[i], 16'hFFFF);
              expect_register(unlisted[i], 16'h0000, "unlisted address after a write");
          end
@@ -438,7 +483,7 @@ diff -ruN a/tb/glasseye_ldc_tb.sv b/tb/glasseye_ldc_tb.sv
          end
          u_ring.post_other(6'h0D, {2'b01, 6'd0, ADDRESS_FX}, 16'h0001);
          u_ring.post_other(6'h0B, {2'b01, 6'd0, ADDRESS_FY}, 16'h0002);
-@@ -1028,6 +1225,159 @@
+@@ -1028,6 +1268,159 @@
          expect_register(ADDRESS_STATUS, 16'h0000, "status after clearing all");
          write_register(ADDRESS_DROP_COUNT, 16'h8000);
          expect_register(ADDRESS_DROP_COUNT, 16'h0000, "drop_count after a write");
@@ -598,7 +643,7 @@ diff -ruN a/tb/glasseye_ldc_tb.sv b/tb/glasseye_ldc_tb.sv
      endtask
  
      // Three words before any sof, a one-pixel line, a line of 322 pixels, an early sof and three short lines,
-@@ -1255,7 +1605,7 @@
+@@ -1255,7 +1648,7 @@
      endtask
  
      task automatic test_bank_pressure();
@@ -607,7 +652,7 @@ diff -ruN a/tb/glasseye_ldc_tb.sv b/tb/glasseye_ldc_tb.sv
          power_on();
          build_pressure_stream();
          eol_rect_stall = ROW_STALL;
-@@ -1268,12 +1618,107 @@
+@@ -1268,12 +1661,107 @@
      endtask
  
      task automatic test_case(input string name);
@@ -716,7 +761,7 @@ diff -ruN a/tb/glasseye_ldc_tb.sv b/tb/glasseye_ldc_tb.sv
      task automatic wait_bist_done(input int start_cycle);
          while (mbist_done !== 1'b1 && cycle - start_cycle < BIST_CYCLES + BIST_MARGIN) @(posedge clk);
          if (mbist_done !== 1'b1) begin
-@@ -1287,7 +1732,7 @@
+@@ -1287,7 +1775,7 @@
  
      task automatic test_bist();
          int start_cycle;
@@ -725,7 +770,7 @@ diff -ruN a/tb/glasseye_ldc_tb.sv b/tb/glasseye_ldc_tb.sv
          power_on();
          read_case("workload");
          if (error_count > 0) return;
-@@ -1333,7 +1778,7 @@
+@@ -1333,7 +1821,7 @@
          int          ram;
          int          start_cycle;
          logic [15:0] expected;
@@ -734,7 +779,7 @@ diff -ruN a/tb/glasseye_ldc_tb.sv b/tb/glasseye_ldc_tb.sv
          power_on();
          ram = seed % 6;
          $display("inverting the expected data of RAM %0d", ram);
-@@ -1383,14 +1828,23 @@
+@@ -1383,14 +1871,23 @@
          throughput_cycle    = 0;
          stall_edges         = 0;
          max_latency         = 0;
@@ -758,7 +803,7 @@ diff -ruN a/tb/glasseye_ldc_tb.sv b/tb/glasseye_ldc_tb.sv
          gap_percent         = 0;
          gap_max             = 1;
          point_ready_percent = 100;
-@@ -1400,7 +1854,7 @@
+@@ -1400,7 +1897,7 @@
          eol_rect_stall      = 0;
          abort_stimulus      = 1'b0;
          stimulus_running    = 1'b0;
@@ -767,7 +812,7 @@ diff -ruN a/tb/glasseye_ldc_tb.sv b/tb/glasseye_ldc_tb.sv
          reset_model();
  
          if (!$value$plusargs("test=%s", test_name)) test_name = "";
-@@ -1433,21 +1887,45 @@
+@@ -1433,21 +1930,45 @@
          rst_n      = 1'b0;
          ring_rst_n = 1'b0;
  

@@ -234,3 +234,97 @@ and the built views, and no part in them.
      - The cover leaves the keep-out free on every layer but that Metal1 band.
      - floorplan check, with the keep-out taken from the layout's hard
        blockage
+
+Design review of ECO 1
+----------------------
+
+The specification's section "Near pixels (release 1.2)", before any ECO
+work, was read once by a reader who had only the requirements, that
+section and the documents, RTL and sign-off configuration of release 1.1.
+Rows E1 to E7 are its findings. The runs named here are runs of the patched
+bench on the patched RTL (``make eco-sim``, and sign-off's ``bench`` check
+of ``signoff/glasseye_ldc_near_range.toml``); all of them pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Status bit 6 was clocked from the register file's gated clock, which
+       ticks only during register accesses. With ``min_range`` at 400, a
+       range-0 pixel with no ring packet in the core pulses the event once,
+       the gated flop sees no edge, and a later status read gives bit 6 = 0.
+     - serious
+     - ``min_range`` stays on the gated clock; the near event is registered
+       in P0 with the other events, and bit 6 joins the status register on
+       the free clock. The ECO takes each new flop's clock from the
+       resynthesized netlist.
+     - ``near_range``: its last frame is all near pixels with no ring
+       traffic, then a status read; sign-off's ``equiv`` and ``make
+       eco-own-checks`` (equivalence of the ECO netlist with the patched RTL)
+   * - E2
+     - The ECO configuration had no locked limits file of its own name, and
+       sign-off's lock rule wants one.
+     - serious
+     - ``signoff/glasseye_ldc_near_range.limits.toml`` holds the same limits
+       as the block's and the ECO configuration includes it; the ECO's own
+       goals (cells added, removed, moved) stay in the configuration.
+     - the ``lock`` check of both configurations in CI (``ci-signoff``,
+       ``ci-eco-signoff``)
+   * - E3
+     - Compared against the live register in P0, a pixel accepted before a
+       ``min_range`` write but held by back-pressure would be judged by the
+       new value, and the ring-to-core crossing moves the write by several
+       pixels: no rule at the ports held.
+     - serious
+     - The compare uses a working copy loaded with each ``sof``, as D is. The
+       interface description ("Where requests meet") states which frame a
+       write reaches and the cycles around a ``sof`` in which either frame
+       may be first.
+     - ``near_backpressure``: ``min_range`` written in mid-frame under random
+       gaps and back-pressure on both outputs, every frame checked against
+       the model
+   * - E4
+     - A compare at P1 would zero the point only at P2 or P4, and would flag
+       pixels beyond the grid, whose P1 range is already 0.
+     - minor
+     - The compare is in P0 on the range word, merged into the interpolate
+       and in-range flags.
+     - ``near_edges`` (near ranges at column 320 and beyond, in line 240 and
+       before the first ``sof``, which keep their 1.1 outcome and never set
+       bit 6) and column 319 in ``near_range``; ``registers`` sweeps bit 6
+       with column 320 of range 0
+   * - E5
+     - The size estimate and the frozen exceptions did not fit the method:
+       the read multiplexer's cone changes in all 16 bits, an upsized old
+       cell cannot legalize without moving, and new clock sinks may need new
+       leaf buffers under the fanout limit of 8.
+     - minor
+     - Bounds on cells added, removed and moved from a trial ECO; the timing
+       round restricted to new cells and inserted buffers; added clock
+       buffers named as exceptions.
+     - sign-off's ``frozen`` and ``goals`` checks of the ECO configuration;
+       ``make eco-frozen-check`` holds the named exceptions to the layout
+   * - E6
+     - The nearest scan chain to a new flop could be the ``ring_clk`` chain.
+     - minor
+     - A new flop joins the nearest chain of its own clock, and the chain
+       list is rewritten.
+     - scan shift simulation through every chain of the ECO netlist
+       (``make eco-own-checks``)
+   * - E7
+     - The 1.1 bench wrote 0x0E as an unlisted address. With the register
+       there, that probe reads back 0xFFFF and later frames see every pixel
+       as near.
+     - minor
+     - The patched bench probes 0x13 instead, and also 0x1E, 0x2E, 0x4E and
+       0x8E, which must leave ``min_range`` alone.
+     - every 1.1 run in the ECO configuration's bench, with ``min_range`` at
+       0, against the 1.1 cases: the cases patch adds only the two near
+       cases, and ``make eco-cases-check`` (in CI) sees the patched model
+       write every 1.1 case byte for byte

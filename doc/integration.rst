@@ -376,6 +376,37 @@ reset. After it the window is swept clear in 240 cycles, and the ray grid
 must be loaded again, since BIST overwrote it. A core reset during a run
 abandons the run.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the near-range cut (register ``min_range`` at 0x0E and
+status bit 6 ``near_range``, described in the interface description) as an
+ECO on the routed layout of release 1.1 (run record "Near-range ECO").
+``make eco`` builds its views under ``build/eco/near_range/views``, with the
+same names and conditions as the views above. The chip takes them as
+follows.
+
+======================================  ==============================================================
+view                                    for 1.2
+======================================  ==============================================================
+``glasseye_ldc.lef``                    byte for byte that of 1.1: the same pins, access bands,
+                                        obstructions and keep-out
+``glasseye_ldc.gds``                    new
+``glasseye_ldc.v``                      new (34 flops and 590 cells added, 191 removed)
+``glasseye_ldc_*.lib``, ``*.spef``      new; the port figures differ from 1.1's by a few ps
+``glasseye_ldc_func.sdc`` and the       new; the ports' budgets are unchanged, and each budget's
+other SDC views                         reference pin is the register now nearest the mean arrival
+======================================  ==============================================================
+
+Ports, pins, the outline, the power grid and the port budgets are those of
+1.1, and so are the scan ports. Chains 0 and 1 now hold 616 flops each, and
+the tester's patterns must be generated again from the 1.2 netlist. In the
+clock table only the latest ``depth_*`` port register moved by more than
+4 ps: to 1.579 ns from 1.544 ns at the slow corner and to 0.647 ns from
+0.636 ns at the fast one (``make eco-interface``, which runs
+``make clock-insertion`` on the ECO layout with the same settings). Writing 0 to ``min_range``, its
+reset value, gives the outputs and register reads of 1.1.
+
 Left to the chip
 ----------------
 

@@ -240,3 +240,14 @@ figure.
      - 0
      - 576,769
      - Release 1.1
+   * - near-range ECO on the 1.1 database, whole ECO sign-off
+     - 561916a
+     - sign-off of the ECO configuration (30 passed, ``record`` failed:
+       no ECO rows in ``runs/signoff.csv`` yet)
+     - +0.689
+     - 0
+     - +0.0715
+     - 0
+     - 0
+     - 582,030
+     - Near-range ECO

@@ -104,3 +104,7 @@ eco-picture: eco-layout
 .PHONY: eco-interface
 eco-interface: eco-views
 	$(MAKE) --no-print-directory $(eco_check_vars) clock-insertion interface-slack
+
+# The patched sources come with applied.txt, so that a clean checkout knows
+# how to make them.
+$(eco_rtl_files): $(ECO_SRC)/applied.txt ;

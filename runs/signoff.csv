@@ -14,3 +14,18 @@ glasseye_ldc,setup_slack_ns,0.688796
 glasseye_ldc,synth_cells,28090
 glasseye_ldc,timed_endpoints,40396
 glasseye_ldc,wire_length_um,1.87211e+06
+glasseye_ldc_near_range,bench_pixels_per_cycle,1
+glasseye_ldc_near_range,bench_point_latency_cycles,6
+glasseye_ldc_near_range,cell_area_um2,582030
+glasseye_ldc_near_range,core_area_um2,2.55712e+06
+glasseye_ldc_near_range,die_area_um2,2.62606e+06
+glasseye_ldc_near_range,excepted_endpoints,390
+glasseye_ldc_near_range,exceptions,16
+glasseye_ldc_near_range,hold_slack_ns,0.071498
+glasseye_ldc_near_range,max_delays_ns,8.7
+glasseye_ldc_near_range,period_ns,8.7
+glasseye_ldc_near_range,power_mw,35.5152
+glasseye_ldc_near_range,setup_slack_ns,0.688547
+glasseye_ldc_near_range,synth_cells,28354
+glasseye_ldc_near_range,timed_endpoints,40668
+glasseye_ldc_near_range,wire_length_um,1.91907e+06

@@ -7,13 +7,13 @@ builds from the frozen RTL and flow. The RTL change is the patch
 ``eco/near_range/rtl.patch``. ``make eco`` synthesizes the patched RTL with
 the frozen script and settings, compares the two netlists, and runs five
 layout steps on ``build/flow/final.odb``, each from the checkpoint before
-it. The figures below come from a whole sign-off run of the ECO
-configuration (``signoff/glasseye_ldc_near_range.toml``) on the ECO layout
-that commit 561916a builds, and the 1.1 figures from ``runs/signoff.csv``.
-That run passed every check but ``record``, which found no ECO rows in
-``runs/signoff.csv`` yet. The ECO layout is the same byte for byte when
-rebuilt from the same commit; the final ``make signoff`` (run record
-"Release 1.2") rebuilt it and recorded the ECO's rows.
+it. The figures below come from the ECO configuration's run
+(``signoff/glasseye_ldc_near_range.toml``) in ``make signoff`` from a clean
+clone of commit 44d0751 (run record "Release 1.2"), and the 1.1 figures
+from the same run's 1.1 configuration and ``runs/signoff.csv``. An earlier
+whole run of the ECO configuration, on a layout built by the same flow
+scripts, gave the same figures; the ECO's final DEF built from commits
+561916a and 44d0751 is the same byte for byte.
 
 .. image:: ../doc/images/eco_cells.png
    :width: 600
@@ -160,3 +160,13 @@ Not checked
   clocks check passed.
 - The ECO routes every touched net again whole, so some 1.1 wires moved
   that a splice of the new wires alone would have kept.
+- The bench checks ``min_range`` writes frame by frame against the model,
+  but a write that lands in the few cycles around a ``sof`` in which either
+  frame may be the first to take it is not checked against both outcomes;
+  the runs' writes were not steered into that window.
+- The ``backpressure`` run fails with seeds 8 and 14, on the 1.1 RTL and
+  bench as on the patched ones, with a gap in a rectified row after the
+  row's first pixel while ``rect_ready`` is high (release record "Release
+  1.2", listed misses). ``near_backpressure`` allows a row that starts
+  after an idle drain to pause before its third pixel, which is looser than
+  the specification's words.

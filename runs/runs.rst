@@ -251,3 +251,14 @@ figure.
      - 0
      - 582,030
      - Near-range ECO
+   * - release 1.2, clean clone (1.1 and the near-range ECO)
+     - 44d0751
+     - both configurations signed off (PASS), then --release on the ECO
+       configuration
+     - +0.689
+     - 0
+     - +0.0715
+     - 0
+     - 0
+     - 582,030
+     - Release 1.2

@@ -5,9 +5,8 @@ Release 1.2 is the near-range cut as an ECO on the routed 1.1 database
 (run record "Near-range ECO"). It is built from a clean clone of commit
 44d0751. We ran ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` there,
 beside the lock, and then ``signoff run --release`` on the ECO
-configuration in the same tree. ``make ci`` ran beside it on a clean clone
-of commit 7215187 with an empty HOME; the commits after 7215187 change the
-ECO's make rules for a clean checkout, the records and the documents.
+configuration in the same tree. ``make ci`` ran on clean clones with an
+empty HOME, beside these runs.
 
 make signoff
 ------------
@@ -72,15 +71,40 @@ must on both layouts.
 The record rows of the ECO configuration were written by this run and
 committed as 91402bc.
 
-RELEASE_RUN
+Release run
+-----------
+
+``signoff run signoff/glasseye_ldc_near_range.toml --release`` on the same
+tree and layout, with the ECO's rows in ``runs/signoff.csv`` (commit
+91402bc), took 11 minutes with CI beside it and ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 101 s
+   PASS  bench        16 of 16 items passed, 128 s
+   PASS  slack        57 of 57 items passed, 148 s
+   PASS  rtl          7 of 7 items passed, 382 s
+           note: not a full proof: 375 of 15967 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 449 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 641 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... cell_area_um2=5.8203e+05 wire_length_um=1.9191e+06 power_mw=35.515 period_ns=8.7 setup_slack_ns=0.68855 hold_slack_ns=0.071498 ...
+   SIGNOFF PASS glasseye_ldc_near_range: 31 passed; not applicable: rebuilt, levels, faults
+
+Every recorded figure came out as recorded. The release run leaves out the
+kit's extra DRC rules at this size; the ``make signoff`` run above ran them
+on both layouts with no marker.
 
 CI
 --
 
-``make ci`` with an empty HOME passed 16 of 16 steps in 608 s (10 minutes),
-the ECO configuration's lock, design, bench, coverage and mutants
-included (``ci-eco-signoff``, 260 s), and the patched model's self-checks
-and the cases patch check.
+``make ci`` (through ``.ci/run``, with an empty HOME) passed 16 of 16
+steps in 608 s on a clean clone of 7215187, and 16 of 16 in 619 s on a
+clean clone of e21d7f2, which holds every change to the build of this
+release; the ECO configuration's lock, design, bench, coverage and
+mutants are among them (``ci-eco-signoff``, 260 s), with the patched
+model's self-checks and the cases patch check.
 
 Listed misses
 -------------

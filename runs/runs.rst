@@ -253,7 +253,7 @@ figure.
      - Near-range ECO
    * - release 1.2, clean clone (1.1 and the near-range ECO)
      - 44d0751
-     - both configurations signed off (PASS), then --release on the ECO
+     - both configurations signed off (PASS), then --release (PASS) on the ECO
        configuration
      - +0.689
      - 0

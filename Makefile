@@ -56,6 +56,7 @@ FORCE:
 include $(wildcard eco/*/eco.mk)
 include $(wildcard tools/*.mk)
 include $(wildcard ci.mk)
+include $(wildcard regress.mk)
 
 .DEFAULT_GOAL := all
 
@@ -134,15 +135,15 @@ $(VIEWS_DIR)/glasseye_ldc_%.spef: $(FLOW_DIR)/final.%.spef
 
 # SIGN-OFF
 # Release 1.1 is signed off from build/flow, then the near-range ECO on its
-# routed database from build/eco/near_range, each followed by the project's
-# own checks. SIGNOFF_FLAGS=--record writes the runs' figures to
-# runs/signoff.csv.
+# routed database from build/eco/near_range, then the row-start ECO on that
+# one from build/eco/row_start, each followed by the project's own checks.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := $(SIGNOFF_OUT)/misses.txt
 OWN_CHECKS := $(shell grep -s -l '^own-checks:' ci.mk)
 
-signoff: layout views eco
+signoff: layout views eco rs
 	@test "$(FLOW_DIR)" = build/flow || { echo "sign-off reads build/flow, not $(FLOW_DIR)"; exit 1; }
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_MISSES)
 	signoff run signoff/glasseye_ldc.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc $(SIGNOFF_FLAGS) \
@@ -154,6 +155,9 @@ signoff: layout views eco
 	signoff run signoff/glasseye_ldc_near_range.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_near_range \
 	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_near_range" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory eco-own-checks || echo eco-own-checks >> $(SIGNOFF_MISSES)
+	signoff run signoff/glasseye_ldc_row_start.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_row_start \
+	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_row_start" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory rs-own-checks || echo rs-own-checks >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed: $$(cat $(SIGNOFF_MISSES) | paste -sd,)"; exit 1; fi
 
 # FLOORPLAN CHECK

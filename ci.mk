@@ -4,11 +4,12 @@ CI_THREADS ?= 4
 CI_TIMEOUT ?= 1800
 CHECK_DEF  ?= $(FLOW_DIR)/6_stitch.def
 
-CI_STEPS := ci-model ci-cases ci-signoff eco-model eco-cases-check ci-eco-signoff flow-ci equivalence ci-signoff-early \
+CI_STEPS := ci-model ci-cases ci-signoff eco-model eco-cases-check ci-eco-signoff ci-rs-signoff flow-ci equivalence \
+            ci-signoff-early \
             check-floorplan check-floorplan-selftest scan-shift xprop \
             equivalence-selftest scan-shift-selftest xprop-selftest
 
-.PHONY: ci own-checks ci-model ci-cases ci-signoff ci-eco-signoff ci-signoff-early check-floorplan-layout check-abstract-selftest
+.PHONY: ci own-checks ci-model ci-cases ci-signoff ci-eco-signoff ci-rs-signoff ci-signoff-early check-floorplan-layout check-abstract-selftest
 .PHONY: check-bands-selftest
 
 # CONTINUOUS INTEGRATION
@@ -47,6 +48,11 @@ ci-signoff:
 ci-eco-signoff: eco-sources
 	signoff run signoff/glasseye_ldc_near_range.toml -j $(CI_THREADS) \
 	    --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
+
+# The row-start ECO's bench runs include seeds 8 and 14 of backpressure.
+ci-rs-signoff: rs-sources
+	signoff run signoff/glasseye_ldc_row_start.toml -j $(CI_THREADS) \
+	    --only lock,design,bench,coverage,mutants --out build/signoff-ci-rs
 
 ci-signoff-early: $(FLOW_DIR)/7_detail.odb
 	signoff run signoff/glasseye_ldc.toml -j $(CI_THREADS) \

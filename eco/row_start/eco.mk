@@ -98,3 +98,24 @@ rs-picture: rs-layout
 	python3 scripts/eco_picture.py --gds $(RS_FLOW)/final.gds --def $(RS_FLOW)/final.def \
 	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    --cells $(RS_FLOW)/reports/eco_cells.txt --out $(RS_FLOW)/eco_cells.png
+
+# DIAGNOSIS
+# The drain's state on every edge before the gaps of backpressure seeds 8
+# and 14, on the 1.2 RTL and bench, as the run record "Row-start gap" shows
+# it. Outside CI; the build takes about ten minutes.
+TRACE_DIR := $(RS_DIR)/trace
+TRACE_SOURCES = $(SIM_MODELS) $(shell python3 -c 'import json; d = json.load(open("$(ECO_JSON)")); \
+    print(" ".join(d["files"] + d["bench"]["files"]))') eco/row_start/drain_trace.sv
+
+.PHONY: rs-trace
+rs-trace: eco-sources
+	@mkdir -p $(TRACE_DIR)
+	verilator --binary --timing --x-initial unique --x-assign unique -j $(THREADS) -Wno-fatal -DFUNCTIONAL \
+	    --top-module drain_trace --Mdir $(TRACE_DIR)/obj -o ../drain_trace $(TRACE_SOURCES) \
+	    > $(TRACE_DIR)/build.log 2>&1 || { tail -n 20 $(TRACE_DIR)/build.log; exit 1; }
+	$(TRACE_DIR)/drain_trace +test=backpressure +seed=8 +cases=$(ECO_SRC)/tests/cases +verilator+rand+reset+2 \
+	    +verilator+seed+8 +verilator+quiet +period_ns=8.7 +trace_from_ns=3061134 +trace_to_ns=3061231 \
+	    | grep -E 'TRACE|ERROR' > $(TRACE_DIR)/seed_8.txt; cat $(TRACE_DIR)/seed_8.txt
+	$(TRACE_DIR)/drain_trace +test=backpressure +seed=14 +cases=$(ECO_SRC)/tests/cases +verilator+rand+reset+2 \
+	    +verilator+seed+14 +verilator+quiet +period_ns=8.7 +trace_from_ns=1587093 +trace_to_ns=1587190 \
+	    | grep -E 'TRACE|ERROR' > $(TRACE_DIR)/seed_14.txt; cat $(TRACE_DIR)/seed_14.txt

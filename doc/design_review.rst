@@ -328,3 +328,78 @@ of ``signoff/glasseye_ldc_near_range.toml``); all of them pass.
        0, against the 1.1 cases: the cases patch adds only the two near
        cases, and ``make eco-cases-check`` (in CI) sees the patched model
        write every 1.1 case byte for byte
+
+Design review of ECO 2
+----------------------
+
+The specification's ECO 2 plan (the row-start gap, release 1.3) was read
+once, before the ECO, by a reader who had only the requirements, the plan
+and the documents, RTL and bench of release 1.2, and who worked every
+trace by hand from the RTL. Rows R1 to R4 are its findings. The runs named
+here are runs of the release 1.3 bench (``make rs-sim``, and sign-off's
+``bench`` check of ``signoff/glasseye_ldc_row_start.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Loading a row's first word only with its second word ready, whatever
+       the drain's state, delays rows that are drained back to back: the
+       second word's entry frees only when the previous row's word 157
+       leaves it, and two splat reads of bank 1 just then make the new row
+       start one edge late. This happens at every frame end and in every
+       early ``sof`` backlog.
+     - serious
+     - The new condition applies only to an empty current-word register;
+       a register that still holds the previous row's last word loads as
+       in 1.2.
+     - ``row_start_backlog``: a backlog drained back to back while bank 1
+       is read for two edges at each phase around the row boundary, with
+       the between-row check on; passes on 1.2 and 1.3
+   * - R2
+     - "Every pause lies before a row's first pixel" cannot hold: four or
+       more consecutive splat reads of one bank delay a word anywhere in a
+       row, at a row start (bank 2) or mid-row, in every release.
+     - serious
+     - The output rate rule holds while the splat engine leaves every bank
+       free on at least one edge in four, stated in terms of the input
+       stream (specification, "Drain"). The bench exempts a gap only after
+       such a run, which it works out from the points it sends.
+     - ``bank_hold``: holds of four edges and more on bank 2 at a row start
+       and mid-row, where the exemption applies and nothing else pauses
+   * - R3
+     - The erratum's condition was wrong: two consecutive reads of bank 1
+       at the row start are enough for the gap in 1.1 and 1.2, not three.
+     - minor
+     - The erratum says two (integration notes, "Release 1.3").
+     - ``row_start_idle``: bank 1 held from one edge upwards at every start
+       phase after an idle drain; fails on 1.2 from two edges and passes on
+       1.3
+   * - R4
+     - The rule for busy rows fails at its boundary with no splat traffic:
+       a row taken one edge after the previous row's word 157 enters the
+       current-word register starts one edge late.
+     - minor
+     - The specification states the between-row rule with its margin at
+       the ports: 34 edges from the acceptance of the releasing word to the
+       previous row's last pixel, which keeps the lookahead's three edges
+       of slack (31 are enough with no splat read at the boundary). The
+       bench applies the between-row check to every row released with that
+       margin.
+     - the between-row check in every bench run, and ``row_margin``, which
+       releases rows at offsets from 28 to 60 edges, with and without three
+       reads of bank 0 at the boundary; it passes on 1.2 and 1.3
+
+The release 1.3 bench also closes the part of E3 that the 1.2 bench left
+open. ``min_range_sof`` steers a ``min_range`` write into every cycle of a
+window around an accepted ``sof`` under back-pressure, and checks each frame
+against the rule of the specification's "Configuration changes": a write
+answered before the accepting edge reaches that frame, one whose command
+word enters after the ``sof`` point is taken does not, and between the two
+either value may be taken, but one value for the whole frame.

@@ -112,6 +112,12 @@ two points on one window word in       each sees the result of the one before; n
 consecutive cycles
 drain read and splat read, one bank    the splat read wins port A; the drain reads
                                        another word of its lookahead
+splat reads of one bank on up to       release 1.3: no pause inside a row, nor before
+three edges in a row, as a row is      a row released by the margin of the Drain
+drained                                section; after an idle drain a row may pause
+                                       before its first pixel only
+splat reads of one bank on four or     any pixel of a row may be delayed, in every
+more edges in a row                    release
 drain clear and splat write, one bank  the splat write wins port B; the clear waits in
                                        its queue
 drain and splat on one word            cannot happen: released rows take no splats

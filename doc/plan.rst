@@ -258,11 +258,44 @@ Drain
 The drain takes released rows in order. For each it reads the row's 160 words
 on port A at the lowest priority, with a lookahead of up to four words so that
 it can read around the splat engine's bank, and sends 320 entries to the
-rectified output in column order, with no gap between rows while
-``rect_ready`` is high. The one exception is the start of a row after the
-drain has been idle: the splat engine wins port A, and if it holds the bank of
-the row's second word for three cycles or more just then, the row can start
-with a gap. Points of a real lens do not stay on one bank that long.
+rectified output in column order. A column goes out once the column to its
+right has arrived, and a read takes four edges from its issue to the word
+register, so the lookahead rides out three edges on which the splat engine
+holds a bank.
+
+The margin of 34 edges comes from the drain's timing. The releasing token
+reads its bank in S0 17 edges after its word is accepted, the row is
+queued 5 edges later and an idle allocator takes it on the next edge. The
+previous row's word 156 enters the current-word register 10 edges before
+that row's last pixel is offered and frees entry 0, and the new row's word
+0 must be allocated by then to keep the lookahead's three edges of slack.
+With no splat read near the boundary, 31 edges are enough.
+
+Output rate. While ``rect_ready`` is high, and as long as the splat engine
+leaves every bank free on at least one edge in every four:
+
+- a row's 320 pixels leave on consecutive edges;
+- a row whose releasing word (the eol of line L + D, the eol of line 239,
+  or the early ``sof`` that closes the frame) is accepted at least 34
+  edges before the previous row's last pixel is first offered follows that
+  pixel on the next edge, if ``rect_ready`` is high on the 16 edges up to
+  that pixel. Each edge on which P0 to P4 stall the releasing word moves
+  the release one edge later;
+- a row that starts after the drain has been idle pauses, if at all, only
+  before its first pixel. Release 1.3 loads such a row's first word only
+  with its second word read as well; releases 1.1 and 1.2 could give a gap
+  after the first pixel instead (see the integration notes).
+
+The splat engine reads bank b on consecutive edges only for points that
+reach S0 on consecutive edges, each landing in bank b ((u' / 2) mod 4 = b)
+on a window word other than those of the three points before it. Dropped
+points, near pixels, pixels off the grid and points on a word still in
+flight read nothing. With the block's remap, the points of one line move by
+about one column a pixel, so the bank changes every two or three pixels and
+repeats its word until then. Four reads of one bank in a row need four
+consecutive pixels on four words of that bank: a step of eight columns or
+more between neighbouring pixels, or each pixel in another row of one
+column pair. Such a run can delay any pixel of a row, in every release.
 
 Hole fill. An entry at column u (1 <= u <= 318) that is invalid is filled when
 the entries at u - 1 and u + 1 are both valid and their Z differ by no more

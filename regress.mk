@@ -1,11 +1,13 @@
 # SEED REGRESSION
 # Each release's bench runs over a range of seeds, outside CI. Its binary is
-# built by the simulator rule of sign-off, in a folder of its own. The 400
-# seeds of the three releases took 23 minutes of runs at 8 workers, within
-# the half hour that a regression may take.
+# built by the simulator rule of sign-off, in a folder of its own. With the
+# release 1.3 bench, 400 seeds of the three releases (16,400 runs) took 41
+# minutes at 6 workers beside a sign-off run, 0.9 s a run. 300 seeds at 8
+# workers keep a regression within half an hour; the run record "Seed
+# regression" gives the 400-seed run.
 REGRESS_DIR         := build/regress
 REGRESS_RELEASES    ?= 1.1 1.2 1.3
-REGRESS_SEEDS       ?= 400
+REGRESS_SEEDS       ?= 300
 REGRESS_JOBS        ?= 8
 REGRESS_TIMEOUT     ?= 300
 REGRESS_SIM_THREADS ?= 8

@@ -70,23 +70,16 @@
     "plusargs": [
       "+test=workload +cases=build/eco/row_start/src/tests/cases",
       "+test=backpressure +seed=3 +cases=build/eco/row_start/src/tests/cases",
-      "+test=core_reset +cases=build/eco/row_start/src/tests/cases",
-      "+test=ring_reset +cases=build/eco/row_start/src/tests/cases",
+      "+test=backpressure +seed=8 +cases=build/eco/row_start/src/tests/cases",
+      "+test=backpressure +seed=14 +cases=build/eco/row_start/src/tests/cases",
+      "+test=core_reset,ring_reset +cases=build/eco/row_start/src/tests/cases",
       "+test=bank_pressure +cases=build/eco/row_start/src/tests/cases",
       "+test=registers +cases=build/eco/row_start/src/tests/cases",
-      "+test=markers +cases=build/eco/row_start/src/tests/cases",
-      "+test=early_sof,d_change +cases=build/eco/row_start/src/tests/cases",
-      "+test=grid_reload +cases=build/eco/row_start/src/tests/cases",
+      "+test=markers,early_sof,d_change,grid_reload +cases=build/eco/row_start/src/tests/cases",
       "+test=bist +cases=build/eco/row_start/src/tests/cases",
       "+test=bist_inject +seed=5 +cases=build/eco/row_start/src/tests/cases",
       "+test=near_range,near_edges,near_backpressure,near_short_line +seed=7 +cases=build/eco/row_start/src/tests/cases",
-      "+test=backpressure +seed=8 +cases=build/eco/row_start/src/tests/cases",
-      "+test=backpressure +seed=14 +cases=build/eco/row_start/src/tests/cases",
-      "+test=row_start_idle +cases=build/eco/row_start/src/tests/cases",
-      "+test=row_start_backlog +cases=build/eco/row_start/src/tests/cases",
-      "+test=bank_hold +cases=build/eco/row_start/src/tests/cases",
-      "+test=min_range_sof +cases=build/eco/row_start/src/tests/cases",
-      "+test=row_margin +cases=build/eco/row_start/src/tests/cases"
+      "+test=row_start_idle,row_start_backlog,bank_hold,min_range_sof,row_margin +cases=build/eco/row_start/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

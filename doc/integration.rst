@@ -407,6 +407,43 @@ clock table only the latest ``depth_*`` port register moved by more than
 ``make clock-insertion`` on the ECO layout with the same settings). Writing 0 to ``min_range``, its
 reset value, gives the outputs and register reads of 1.1.
 
+Release 1.3
+-----------
+
+Release 1.3 removes a gap in the rectified output (specification, "Drain",
+output rate) as a second ECO, on the routed layout of release 1.2 (run
+record "Row-start ECO"). ``make rs`` builds its views under
+``build/eco/row_start/views``, with the same names and conditions as the
+views above. The chip takes them as follows.
+
+======================================  ==============================================================
+view                                    for 1.3
+======================================  ==============================================================
+``glasseye_ldc.lef``                    byte for byte that of 1.1 and 1.2
+``glasseye_ldc.gds``                    new
+``glasseye_ldc.v``                      new (9 cells added in the drain engine, none removed)
+``glasseye_ldc_*.lib``, ``*.spef``      new; the port figures are those of 1.2 within 1 ps
+``glasseye_ldc_func.sdc`` and the       new, with the budgets and reference pins of 1.2
+other SDC views
+======================================  ==============================================================
+
+Ports, pins, the outline, the power grid, the port budgets and the scan
+chains are those of 1.2. The drain engine's logic changed, so the tester's
+patterns must be generated again from the 1.3 netlist. The clock arrivals at the port
+registers, the RAMs and every register are those of 1.2 to the
+picosecond, and the interface slacks are within 1 ps of 1.2's (``make
+rs-interface``). Every output value, marker and register read is that of
+1.2. Only the timing of the rectified output changes: a row that starts
+after the drain has been idle can pause before its first pixel, and no
+longer after it.
+
+Erratum for releases 1.1 and 1.2. After the drain has been idle, if the
+splat engine reads bank 1 on two or more consecutive edges as a row
+starts, the row pauses for one or more cycles after its first pixel while
+``rect_ready`` is high. The pixels, their order and markers are correct.
+A receiver that needs a row's 320 pixels on consecutive cycles must take
+release 1.3 or buffer the row.
+
 Left to the chip
 ----------------
 

@@ -104,3 +104,47 @@ keep BIST's last background, 0x5555_5555. Both entries of that word have
 their valid bit (15) at 0, as the sweep's zeros do, and the splat engine
 and the drain read the Z of a valid entry only, so no output shows it. This
 is by reasoning; no run was made with the mutant.
+
+Row-start ECO (release 1.3)
+---------------------------
+
+Sign-off's ``coverage`` and ``mutants`` checks ran on the 1.3 RTL and bench
+in the configuration ``signoff/glasseye_ldc_row_start.toml`` at commit
+697c881, each with its own output folder: the default draw in the run that
+CI makes (``--only lock,design,bench,coverage,mutants``) and the draws of
+seeds 2 and 3 (``--only coverage,mutants --seed N``). Every run passed both
+bars, and coverage passed its 90% bar on each. No survivor lies in the
+logic that the ECO added (``second_word_due`` and its term in the load
+condition); seed 2's #90 mutates the ``!halt`` term of 1.2 that stands in
+the same statement.
+
+=======  =========================================  ============================================
+draw     mutant                                     answer
+=======  =========================================  ============================================
+default  bank port A read enable ignores halt and   as in 1.1 (table above); the same three
+         sweep (#1), ``queue_last`` never reset     survivors as the 1.2 default draw
+         (#14), ``reg_request_data`` on
+         ``!request_pop`` (#103)
+seed 2   bank port A read enable (#7), reciprocal   as in 1.1: the bank port, halt and core
+         and drain load ignore halt (#12, #90),     reset synchronizer rows
+         core reset synchronizer stage 1 stuck at
+         1 (#20)
+seed 3   bank port A enabled in the port B BIST     as in 1.1: the BIST pass, ``scan_mode`` and
+         pass (#6), reset copy's ``scan_mode``      request spacing rows
+         bypass (#17), request wait bit (#93)
+seed 3   ``halt_held`` never reset (#24)            as in 1.2, by reasoning (section above)
+seed 3   ``sweep_done`` never reset (#90)           by reasoning, see below
+=======  =========================================  ============================================
+
+Sign-off mutates the synthesized netlist, so "never reset" takes the
+reset pin off ``sweep_done``'s flop, which goes on loading its D input
+during the reset. The sweep's own registers are reset, so D is 0 and the
+flop is cleared on the first clock edge of any reset. A core reset must be
+held for at least 100 ns (interface description, "Resets alone"), which spans
+eleven ``clk`` edges, so no reset within the specification shows the
+mutant. The check that the 1.2 section describes was seen to fail on a
+mutant written into the RTL, which holds ``sweep_done`` through the reset;
+it does not catch sign-off's version. We ran the near-range configuration's
+seed-3 draw again on this machine at commit 697c881, and there too #90
+survives, so the 1.2 bench never caught sign-off's mutant; the 1.2 section's
+claim holds for the hand-written mutant only.

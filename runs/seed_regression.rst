@@ -150,6 +150,14 @@ races, which are listed there as misses of the bench, not of the design.
 Not checked
 -----------
 
+- The 1.3 rows are the bench's runs as separate entries. Sign-off takes
+  twelve entries at most, so the list was grouped afterwards (commit
+  697c881): ``core_reset`` with ``ring_reset``, the four case runs, and the
+  five directed row-start runs each share an entry, one test after another
+  from its own power-on. A test in a group draws other random numbers from
+  the same seed than alone, and the grouped entries were run with their
+  sign-off seeds only, not over the 400 seeds.
+
 - The 2,000-seed sweep of ``registers`` ran with the sweep fix and a
   different reset fix behind a plusarg in a copy of the 1.2 bench, where
   all 2,000 seeds passed on 1.2 and on 1.3. The committed 1.3 bench was run

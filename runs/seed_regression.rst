@@ -147,17 +147,17 @@ Failures and their causes
 The 1.1 and 1.2 benches are frozen with their releases and keep both
 races, which are listed there as misses of the bench, not of the design.
 
-Not checked
------------
+Notes and what was not checked
+------------------------------
 
 - The 1.3 rows are the bench's runs as separate entries. Sign-off takes
   twelve entries at most, so the list was grouped afterwards (commit
   697c881): ``core_reset`` with ``ring_reset``, the four case runs, and the
   five directed row-start runs each share an entry, one test after another
-  from its own power-on. A test in a group draws other random numbers from
-  the same seed than alone, and the grouped entries were run with their
-  sign-off seeds only, not over the 400 seeds.
-
+  from its own power-on. The grouped list then ran over seeds 1 to 400 on
+  1.3 alone (``make regress REGRESS_RELEASES=1.3 REGRESS_SEEDS=400``, 10
+  seeded entries, 4,000 runs in 967 s), and every run passed. That run's
+  table is not repeated here.
 - The 2,000-seed sweep of ``registers`` ran with the sweep fix and a
   different reset fix behind a plusarg in a copy of the 1.2 bench, where
   all 2,000 seeds passed on 1.2 and on 1.3. The committed 1.3 bench was run

@@ -29,3 +29,18 @@ glasseye_ldc_near_range,setup_slack_ns,0.688547
 glasseye_ldc_near_range,synth_cells,28354
 glasseye_ldc_near_range,timed_endpoints,40668
 glasseye_ldc_near_range,wire_length_um,1.91907e+06
+glasseye_ldc_row_start,bench_pixels_per_cycle,1
+glasseye_ldc_row_start,bench_point_latency_cycles,6
+glasseye_ldc_row_start,cell_area_um2,582116
+glasseye_ldc_row_start,core_area_um2,2.55712e+06
+glasseye_ldc_row_start,die_area_um2,2.62606e+06
+glasseye_ldc_row_start,excepted_endpoints,390
+glasseye_ldc_row_start,exceptions,16
+glasseye_ldc_row_start,hold_slack_ns,0.071416
+glasseye_ldc_row_start,max_delays_ns,8.7
+glasseye_ldc_row_start,period_ns,8.7
+glasseye_ldc_row_start,power_mw,35.5203
+glasseye_ldc_row_start,setup_slack_ns,0.688542
+glasseye_ldc_row_start,synth_cells,28342
+glasseye_ldc_row_start,timed_endpoints,40668
+glasseye_ldc_row_start,wire_length_um,1.92047e+06

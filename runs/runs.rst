@@ -262,3 +262,35 @@ figure.
      - 0
      - 582,030
      - Release 1.2
+   * - row-start ECO, changed cones copied whole (abandoned)
+     - before ac054fd, not committed
+     - ECO route
+     - -4.7
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Row-start ECO
+   * - row-start ECO by the change's entry point, whole ECO sign-off
+     - ac054fd
+     - sign-off of the ECO configuration (30 passed, ``record`` failed:
+       no row-start rows in ``runs/signoff.csv`` yet), with the 1.2 bench
+     - +0.689
+     - 0
+     - +0.0714
+     - 0
+     - 0
+     - 582,120
+     - Row-start ECO
+   * - release 1.3, clean clone (1.1, the near-range and the row-start ECO)
+     - 697c881
+     - all three configurations signed off (PASS), then --release on the
+       row-start configuration
+     - +0.689
+     - 0
+     - +0.0714
+     - 0
+     - 0
+     - 582,116
+     - Release 1.3

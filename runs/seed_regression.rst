@@ -162,7 +162,8 @@ Notes and what was not checked
   different reset fix behind a plusarg in a copy of the 1.2 bench, where
   all 2,000 seeds passed on 1.2 and on 1.3. The committed 1.3 bench was run
   over 400 seeds only, in the table above.
-- Poppy draws other random streams from the same seeds; the regression
-  runs Verilator only. Under Poppy the 1.2 RTL fails the near-range runs
+- The team's four-state simulator draws other random streams from the
+  same seeds; the regression runs Verilator only. In that simulator the
+  1.2 RTL fails the near-range runs
   with seed 7 by the same row-start gap, and passes backpressure seeds 8
   and 14.

@@ -89,7 +89,8 @@ CI
 
 ``make ci`` (through ``.ci/run``, with an empty HOME) passed 17 of 17
 steps in 1,146 s on a clean clone of 697c881, beside the ``make signoff``
-run. Its ``ci-rs-signoff`` step runs the row-start configuration's lock,
+run, and 17 of 17 in 1,076 s on a clean clone of b480e27, which holds
+every record of this release. Its ``ci-rs-signoff`` step runs the row-start configuration's lock,
 design, bench, coverage and mutants, so every CI run has backpressure seeds
 8 and 14 and the directed row-start runs on the 1.3 RTL.
 

@@ -23,25 +23,25 @@ define layout_stage
 $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def &: $(FLOW_DIR)/stamps/$(2).sha
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@start=$$$$(date +%s%N); \
-	$(LAYPNR) -log $(FLOW_DIR)/logs/$(2).log flow/$(3).tcl > /dev/null \
+	$(LAYPNR) -log $(FLOW_DIR)/logs/$(2).log $(3) > /dev/null \
 	    || { tail -5 $(FLOW_DIR)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $$$$(( ($$$$(date +%s%N) - start) / 1000000 )) ms" >> $(FLOW_DIR)/reports/stage_times.txt
 	@grep -h 'worst slack' $(FLOW_DIR)/logs/$(2).log || true
 endef
 
-$(eval $(call layout_stage,2_floorplan,floorplan,floorplan))
-$(eval $(call layout_stage,3_scan,scan,scan_replace))
-$(eval $(call layout_stage,4_pdn,pdn,pdn))
-$(eval $(call layout_stage,5_place,place,place_global))
-$(eval $(call layout_stage,6_stitch,stitch,scan_stitch))
-$(eval $(call layout_stage,7_detail,detail,place_detail))
+$(eval $(call layout_stage,2_floorplan,floorplan,flow/floorplan.tcl))
+$(eval $(call layout_stage,3_scan,scan,flow/scan_replace.tcl))
+$(eval $(call layout_stage,4_pdn,pdn,flow/pdn.tcl))
+$(eval $(call layout_stage,5_place,place,flow/place_global.tcl))
+$(eval $(call layout_stage,6_stitch,stitch,flow/scan_stitch.tcl))
+$(eval $(call layout_stage,7_detail,detail,flow/place_detail.tcl))
 
 $(FLOW_DIR)/scan_chains.tsv: $(FLOW_DIR)/6_stitch.odb
 
-$(eval $(call layout_stage,8_cts,cts,cts))
-$(eval $(call layout_stage,9_groute,groute,route_global))
-$(eval $(call layout_stage,10_route,droute,route_detail))
-$(eval $(call layout_stage,final,eco,eco))
+$(eval $(call layout_stage,8_cts,cts,$(CTS_SCRIPT)))
+$(eval $(call layout_stage,9_groute,groute,flow/route_global.tcl))
+$(eval $(call layout_stage,10_route,droute,flow/route_detail.tcl))
+$(eval $(call layout_stage,final,eco,flow/eco.tcl))
 
 # HAND-OFF VIEWS
 # The SDC views must stand alone, so one that sources a file fails the rule.

@@ -2,6 +2,7 @@ FLOW_DIR ?= build/flow
 VIEWS_DIR ?= build/views
 SDC_FILE := constraints/glasseye_ldc.sdc
 SDC_MODE ?= func
+CTS_SCRIPT ?= flow/cts.tcl
 
 export FLOW_DIR VIEWS_DIR SDC_FILE SDC_MODE
 
@@ -36,7 +37,7 @@ pdn_inputs := $(FLOW_DIR)/3_scan.odb flow/common.tcl flow/pdn.tcl
 place_inputs := $(FLOW_DIR)/4_pdn.odb $(SDC_FILE) flow/common.tcl flow/place_global.tcl
 stitch_inputs := $(FLOW_DIR)/5_place.odb $(SDC_FILE) flow/common.tcl flow/scan_stitch.tcl
 detail_inputs := $(FLOW_DIR)/6_stitch.odb $(SDC_FILE) flow/common.tcl flow/place_detail.tcl
-cts_inputs := $(FLOW_DIR)/7_detail.odb $(SDC_FILE) flow/common.tcl flow/cts.tcl
+cts_inputs := $(FLOW_DIR)/7_detail.odb $(SDC_FILE) flow/common.tcl $(CTS_SCRIPT)
 groute_inputs := $(FLOW_DIR)/8_cts.odb $(SDC_FILE) $(PIN_CONTRACT) flow/common.tcl flow/route_global.tcl
 droute_inputs := $(FLOW_DIR)/9_groute.odb $(SDC_FILE) flow/common.tcl flow/route_detail.tcl
 eco_inputs := $(FLOW_DIR)/10_route.odb $(SDC_FILE) flow/common.tcl flow/eco.tcl
@@ -54,6 +55,7 @@ $(FLOW_DIR)/stamps/%.sha: $$($$*_inputs) FORCE
 FORCE:
 
 include $(wildcard eco/*/eco.mk)
+include $(wildcard rev/*/*.mk)
 include $(wildcard tools/*.mk)
 include $(wildcard ci.mk)
 include $(wildcard regress.mk)

@@ -1,0 +1,108 @@
+source flow/common.tcl
+
+read_db $flow_dir/7_detail.odb
+read_corner_libraries
+read_constraints
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# UNIT GATES
+# Each unit gate drives a subtree of about a nanosecond, so it is placed at
+# the centroid of the registers behind it, a fifth of the way back toward
+# the clock pin, before the tree is built. Leaf gates stay beside their
+# registers, where placement put them.
+set block [ord::get_db_block]
+
+proc gated_sinks {iterm} {
+    set sinks {}
+    foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+            lappend sinks {*}[gated_sinks [$inst findITerm GCLK]]
+        } else {
+            lappend sinks $inst
+        }
+    }
+    return $sinks
+}
+
+set root [[$block findBTerm clk] getBBox]
+set root_x [expr {([$root xMin] + [$root xMax]) / 2}]
+set root_y [expr {([$root yMin] + [$root yMax]) / 2}]
+foreach unit {point column splat drain bist} {
+    set gate [$block findInst u_${unit}_gate.u_cell]
+    if {$gate eq "NULL"} {
+        error "unit gate u_${unit}_gate is missing"
+    }
+    set sinks [gated_sinks [$gate findITerm GCLK]]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [$sink getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $sinks]
+    set x [expr {round(0.8 * $sum_x / $count + 0.2 * $root_x)}]
+    set y [expr {round(0.8 * $sum_y / $count + 0.2 * $root_y)}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "unit gate u_%s_gate: %d sinks, placed at (%.1f, %.1f)" $unit $count \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+detailed_placement
+
+# CLOCK TREES
+# The tree builder balances the branches behind the unit gates against the
+# free registers. Clusters take at most eight sinks, the kit's fanout limit.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+
+# The tree builder can leave a clock of ten registers or fewer with no tree.
+foreach clock {clk ring_clk} {
+    set sinks {}
+    foreach pin [get_pins -of_objects [get_nets [[[$block findBTerm $clock] getNet] getName]]] {
+        if {[get_property $pin is_register_clock]} {
+            lappend sinks $pin
+        }
+    }
+    if {[llength $sinks] > 64} {
+        error "$clock has no tree for its [llength $sinks] registers"
+    }
+    for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lrange $sinks $first [expr {$first + 7}]] \
+            -buffer_name ${clock}_leaf_buffer -net_name ${clock}_leaf
+    }
+    if {[llength $sinks]} {
+        puts "$clock drove [llength $sinks] registers with no tree: [expr {([llength $sinks] + 7) / 8}] buffers added"
+    }
+}
+
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+
+# LEGALIZATION
+detailed_placement
+check_placement
+global_connect
+
+# CHECKS
+check_constraints {}
+check_supplies
+check_clock_sinks
+check_scan_enable_tree
+
+estimate_parasitics -placement
+report_corner_timing cts
+report_tree_balance cts_balance
+
+save_stage 8_cts

@@ -6,9 +6,11 @@ read_constraints
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # UNIT GATES
-# Each unit gate drives a subtree of about a nanosecond, so it is placed at
-# the centroid of the registers behind it, a fifth of the way back toward
-# the clock pin, before the tree is built. Leaf gates stay beside their
+# Each unit gate drives a subtree of about a nanosecond, so it is placed
+# halfway between the centroid of the registers behind it and the clock pin,
+# before the tree is built. The way from the root to the gate is then short
+# enough to absorb the subtree's delay. At a fifth of the way the tree came
+# out 0.35 ns later with 40 ps more skew. Leaf gates stay beside their
 # registers, where placement put them.
 set block [ord::get_db_block]
 
@@ -45,8 +47,8 @@ foreach unit {point column splat drain bist} {
         incr sum_y $y
     }
     set count [llength $sinks]
-    set x [expr {round(0.8 * $sum_x / $count + 0.2 * $root_x)}]
-    set y [expr {round(0.8 * $sum_y / $count + 0.2 * $root_y)}]
+    set x [expr {round(0.5 * $sum_x / $count + 0.5 * $root_x)}]
+    set y [expr {round(0.5 * $sum_y / $count + 0.5 * $root_y)}]
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
     puts [format "unit gate u_%s_gate: %d sinks, placed at (%.1f, %.1f)" $unit $count \

@@ -403,3 +403,110 @@ against the rule of the specification's "Configuration changes": a write
 answered before the accepting edge reaches that frame, one whose command
 word enters after the ``sof`` point is taken does not, and between the two
 either value may be taken, but one value for the whole frame.
+
+Design review of the power revision
+-----------------------------------
+
+The specification's power revision plan (release 2.0, "Clock gating") was
+read before any RTL was written by three readers working separately, each
+with only the requirements, the plan and the documents and RTL of release
+1.3. Each worked its traces by hand from the RTL. Rows P1 to P9 are their
+findings, fixed in the plan before the RTL. The port comparison is
+``make lp-compare`` (every run of the 1.3 bench and of the wake-up bench on
+the 1.3 and 2.0 RTL, every output and ready port on every edge) and
+``make lp-compare-regress`` (the same over the seed regression). The
+wake-up runs are those of the wake-up bench (``make lp-wakeup``), and the
+per-unit assertions those of ``make lp-enables`` on the 1.3 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The bank ports serve the sweep, the splat engine and the drain. Placed
+       in the splat unit, they stop when line 239's ``eol`` token leaves S4,
+       while the drain still reads and clears about 800 words, and the sweep
+       after reset drives both ports with no token. Drain reads return stale
+       words, clears are lost and the first frame after reset sees old
+       entries.
+     - serious
+     - The bank ports stay on the root clock under their 1.3 leaf gates. No
+       RAM clock pin or BIST clock pin sits below a unit gate.
+     - the port comparison on every run; ``reset_closed`` and the frame end
+       of ``idle`` with every other unit closed
+   * - P2
+     - With reset held from time zero a two-state simulation has no reset
+       edge, so an asynchronously reset flop behind a closed gate never takes
+       its reset value. The sweep then never starts.
+     - serious
+     - Every unit gate is open while the core is in reset, from the
+       synchronized reset and from ``rst_n`` itself, as the 1.3
+       configuration bank's gate is.
+     - the 1.3 bench on the 2.0 RTL and netlists in sign-off (three random
+       starts and all ones); ``reset_closed`` and ``reset_streaming``
+   * - P3
+     - The BIST group's only wake was a running BIST, but ``bist_running`` is
+       the controller's own gated register, which leaves IDLE only on an
+       edge. BIST could never start.
+     - serious
+     - The BIST unit's enable is the synchronized ``mbist_en`` or
+       ``bist_running``.
+     - ``bist`` and ``bist_inject`` of the 1.3 bench; ``bist_closed`` and
+       ``bist_streaming``
+   * - P4
+     - ``sweep_done`` and ``window_ready`` change on the edge after the
+       sweep's last busy edge. A sweep gated by its own busy flag closes one
+       edge early, and ``depth_ready`` never rises after reset.
+     - serious
+     - The sweep stays on the free clock. A unit stays open for every
+       registered pulse that follows its last busy edge.
+     - every run after reset; the per-unit assertions
+   * - P5
+     - A grid write sets ``stale`` and clears ``columns_valid`` with no valid
+       flag set, and the redirect, fetch, column load and prefetch that
+       follow set none either. With the column engine woken by valid flags
+       alone, the ``sof`` pixel leaves P0 one to six edges late.
+     - serious
+     - The column engine's enable is the OR of its own 1.3 load conditions,
+       formed from registers on the free clock.
+     - the port comparison on every case (each loads the grid first);
+       ``closed_access`` (a grid write while idle)
+   * - P6
+     - A workload target of 32.0 mW cannot come from unit gating. The run is
+       two frames back to back, about 95% streaming, and the BIST group, the
+       sweep, the grid load and the drain's tail bound the saving at about
+       2.8 mW.
+     - serious
+     - The target is 34.0 mW, derived in the census on 1.3 before the RTL
+       (run record "Power on 1.3"). Idle power is the revision's main
+       target.
+     - sign-off's ``power_mw`` goal; the census
+   * - P7
+     - Gating the ring FIFO ends on valid words loses answers: an answer is
+       popped in idle ring cycles, and the pointer synchronizers step on
+       every ring edge.
+     - serious
+     - The ring side stays on the free ring clock. Only its packet decode
+       could be gated, and release 2.0 leaves it free as well.
+     - the port comparison on ``registers`` and ``closed_access``
+   * - P8
+     - The configuration bank loads ``grid_x``, ``grid_y`` and ``grid_z`` on
+       ``grid_answer_valid``, which arrives after the request. A bank woken
+       by requests alone misses the answer.
+     - minor
+     - The configuration bank keeps its 1.3 enable.
+     - ``closed_access`` (a grid read-back while every unit is closed)
+   * - P9
+     - Not every register can be stable under a closed gate. The splat
+       engine's stage registers shift bubbles on every edge, and its next
+       word follows the read register while the drain reads.
+     - minor
+     - Equality with 1.3 is claimed at the ports. A closed gate must hold
+       only the unit's control and valid registers and the data registers
+       that are later read while valid.
+     - the port comparison; the per-unit assertions in that form

@@ -524,6 +524,70 @@ stage group, each bank port and the register file. RAMs, clock gates and
 synchronizers each sit behind a wrapper module. The scan ports stand in the
 RTL with ``scan_out`` tied low until the chains are stitched.
 
+Clock gating
+------------
+
+Release 2.0 gates the core clock by activity, on two levels. The block's
+function does not change: every output and ready port is driven exactly as
+in release 1.3, on every edge, for the same inputs. Equality is claimed at
+the ports and not for every register, because data registers that only
+shift bubbles may hold other values than in 1.3.
+
+A unit gate sits between the root of ``clk`` and the subtree of each
+activity group. A unit's enable is the OR of work arriving from outside the
+unit and work still inside it, formed from registers, and every unit gate is
+open while the core is in reset, from the synchronizer's output and from
+``rst_n`` itself. A two-state simulation that holds reset from time zero has
+no reset edge, and a gated flop takes its reset value only on an edge, so
+the pin term is needed. A unit is woken from outside itself and never by
+one of its own gated registers.
+
+==============  ====================================  =========================================
+unit gate       unit                                  enable, besides reset
+==============  ====================================  =========================================
+``point``       P1 to P5, projector, reciprocal       item waiting in P0, any valid flag of
+                                                      P1 to P5 or the projector
+``column``      column engine and ray RAM port        the engine's 1.3 load conditions (fetch,
+                registers                             redirect, column load, push, shift, grid
+                                                      access), ``bist_running``
+``splat``       S0 to S4 and the bypass               ``token_valid`` from P4, any stage or marker
+                                                      valid flag
+``drain``       lookahead, current word, fill, clear  a released row, any entry in the drain,
+                queue, rectified output stage         fill or clear queue
+``bist``        BIST controller, six comparators      synchronized ``mbist_en``, ``bist_running``
+==============  ====================================  =========================================
+
+The column engine is woken by its own load conditions rather than by a
+valid flag, because a grid write starts a refetch with no valid flag set.
+The BIST unit is woken by the synchronized ``mbist_en``, because its own
+``bist_running`` leaves IDLE only on an edge.
+
+Outside the unit gates, on the root clock, stay the reset and ``mbist_en``
+synchronizers, P0 (input
+register, position counters and its wait logic), the window slots with the
+tokens and flags from which the unit enables are formed, the window sweep,
+the four bank ports, the register file, the core side of the ring node and
+the status event capture. Their load-enabled groups have leaf gates. The
+bank ports serve the sweep, the splat engine and the drain, so they keep
+their 1.3 leaf gates on the root clock. No RAM clock pin and no BIST clock
+pin sits below a unit gate. On ``ring_clk`` nothing is gated: the capture,
+the delay line and the FIFO ends must take every ring word, and an answer is
+popped in idle ring cycles.
+
+Below the unit gates, a leaf gate replaces the hold multiplexer of every
+register group of eight bits or more that has a load enable, one gate per
+distinct enable, with the 1.3 load enable as its own. The configuration
+bank keeps its 1.3 gate (a request, ``grid_answer_valid`` or reset), and
+its registers get leaf gates below it. Every gate is a ``clock_gate``
+instance, and ``scan_en`` opens each one through its test pin. A running
+BIST opens the BIST unit and every RAM port gate. The other units may stay
+closed during BIST, since what was in flight is lost anyway.
+
+Each unit gate is placed before the tree is built, halfway between the
+centroid of the registers behind it and the clock pin, and each leaf gate
+beside its registers. The tree builder balances the gated and free sinks to
+one latency.
+
 Sizes and margins
 -----------------
 

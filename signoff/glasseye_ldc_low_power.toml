@@ -78,3 +78,9 @@ reason = "FIFO words, held in the write domain and read only once the synchroniz
 [[goal]]
 figure = "power_mw"
 max = 34.0
+
+# The spread of clock arrivals at the registers of clk at the slow corner
+# must not exceed release 1.3's.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.22

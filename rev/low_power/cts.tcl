@@ -59,6 +59,10 @@ detailed_placement
 # CLOCK TREES
 # The tree builder balances the branches behind the unit gates against the
 # free registers. Clusters take at most eight sinks, the kit's fanout limit.
+# The bound stays at 1.1's 0.15 ns. At 0.08 ns the registers of clk spread
+# over 0.24 ns at sign-off instead of 0.29, but the free branches then carry
+# the delay buffers that match them to the gated ones, and idle power rose
+# from 4.94 to 5.13 mW (run record "Power revision layout").
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 
 # The tree builder can leave a clock of ten registers or fewer with no tree.

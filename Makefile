@@ -138,14 +138,16 @@ $(VIEWS_DIR)/glasseye_ldc_%.spef: $(FLOW_DIR)/final.%.spef
 # SIGN-OFF
 # Release 1.1 is signed off from build/flow, then the near-range ECO on its
 # routed database from build/eco/near_range, then the row-start ECO on that
-# one from build/eco/row_start, each followed by the project's own checks.
+# one from build/eco/row_start, then the power revision's own layout from
+# build/low_power, each followed by the project's own checks. An own check
+# that fails is a miss unless signoff/pending lists it.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := $(SIGNOFF_OUT)/misses.txt
 OWN_CHECKS := $(shell grep -s -l '^own-checks:' ci.mk)
 
-signoff: layout views eco rs
+signoff: layout views eco rs lp
 	@test "$(FLOW_DIR)" = build/flow || { echo "sign-off reads build/flow, not $(FLOW_DIR)"; exit 1; }
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_MISSES)
 	signoff run signoff/glasseye_ldc.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc $(SIGNOFF_FLAGS) \
@@ -160,6 +162,12 @@ signoff: layout views eco rs
 	signoff run signoff/glasseye_ldc_row_start.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_row_start \
 	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_row_start" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory rs-own-checks || echo rs-own-checks >> $(SIGNOFF_MISSES)
+	signoff run signoff/glasseye_ldc_low_power.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_low_power \
+	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_low_power" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory lp-enables lp-enables-selftest || echo lp-enables >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory lp-own-checks LP_SIGNOFF_OUT=$(SIGNOFF_OUT) || echo lp-own-checks >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory lp-abstract-bytes || { grep -q '^lp-abstract-bytes ' signoff/pending \
+	    && echo "open: lp-abstract-bytes, listed in signoff/pending" || echo lp-abstract-bytes >> $(SIGNOFF_MISSES); }
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed: $$(cat $(SIGNOFF_MISSES) | paste -sd,)"; exit 1; fi
 
 # FLOORPLAN CHECK

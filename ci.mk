@@ -4,12 +4,13 @@ CI_THREADS ?= 4
 CI_TIMEOUT ?= 1800
 CHECK_DEF  ?= $(FLOW_DIR)/6_stitch.def
 
-CI_STEPS := ci-model ci-cases ci-signoff eco-model eco-cases-check ci-eco-signoff ci-rs-signoff flow-ci equivalence \
+CI_STEPS := ci-model ci-cases ci-signoff eco-model eco-cases-check ci-eco-signoff ci-rs-signoff ci-lp-signoff \
+            flow-ci equivalence \
             ci-signoff-early \
             check-floorplan check-floorplan-selftest scan-shift xprop \
             equivalence-selftest scan-shift-selftest xprop-selftest
 
-.PHONY: ci own-checks ci-model ci-cases ci-signoff ci-eco-signoff ci-rs-signoff ci-signoff-early check-floorplan-layout check-abstract-selftest
+.PHONY: ci own-checks ci-model ci-cases ci-signoff ci-eco-signoff ci-rs-signoff ci-lp-signoff ci-signoff-early check-floorplan-layout check-abstract-selftest
 .PHONY: check-bands-selftest
 
 # CONTINUOUS INTEGRATION
@@ -53,6 +54,12 @@ ci-eco-signoff: eco-sources
 ci-rs-signoff: rs-sources
 	signoff run signoff/glasseye_ldc_row_start.toml -j $(CI_THREADS) \
 	    --only lock,design,bench,coverage,mutants --out build/signoff-ci-rs
+
+# The 2.0 RTL runs the 1.3 bench. Its mutants and coverage run in make
+# signoff, where they take about twenty minutes.
+ci-lp-signoff: lp-sources
+	signoff run signoff/glasseye_ldc_low_power.toml -j $(CI_THREADS) \
+	    --only lock,design,bench --out build/signoff-ci-lp
 
 ci-signoff-early: $(FLOW_DIR)/7_detail.odb
 	signoff run signoff/glasseye_ldc.toml -j $(CI_THREADS) \

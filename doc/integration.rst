@@ -444,6 +444,62 @@ starts, the row pauses for one or more cycles after its first pixel while
 A receiver that needs a row's 320 pixels on consecutive cycles must take
 release 1.3 or buffer the row.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new netlist and layout with the function of 1.3, cycle for
+cycle at every port, and the core clock gated by activity (specification,
+"Clock gating"; run record "Power revision layout"). ``make lp`` builds its
+views under ``build/low_power/views``, with the same names and conditions
+as the views above.
+
+======================================  ==============================================================
+view                                    for 2.0
+======================================  ==============================================================
+``glasseye_ldc.lef``                    outline, pins and obstructions byte for byte those of 1.1;
+                                        the antenna figures of 132 pins are new
+``glasseye_ldc.gds``                    new
+``glasseye_ldc.v``                      new, with 5 unit gates and 83 leaf gates
+``glasseye_ldc_*.lib``, ``*.spef``      new; the clock arrives about 0.45 ns later at the slow corner
+``glasseye_ldc_func.sdc`` and the       new, from the same constraints
+other SDC views
+======================================  ==============================================================
+
+Ports, pins, the outline, the macros, the power grid and the port budgets
+are those of 1.1. Every output and ready port is driven as in 1.3 on every
+edge for the same inputs, so a chip that runs 1.3 runs 2.0 unchanged. The
+netlist and the scan chains are new, so the tester's patterns must be
+generated again from the 2.0 netlist. ``scan_en`` opens every clock gate,
+so shift is as before.
+
+The gated tree is deeper. At the slow corner the registers of ``clk`` see
+the clock at 1.89 to 2.20 ns (1.40 to 1.63 ns in 1.3), the port registers
+at 1.92 to 2.20 ns, and the RAM clock pins at 1.86 to 1.92 ns; at the fast
+corner the registers see it at 0.75 to 0.85 ns (``make lp-interface``). The
+timing models carry these arrivals, and the interface slacks at the ports
+change by less than 0.2 ns, every one positive. The chip's tree must be
+balanced to the 2.0 models, not to those of 1.x.
+
+Power, at the typical corner in func mode:
+
+================================  ==========  ==========  ==================================
+figure                            1.3         2.0         run
+================================  ==========  ==========  ==================================
+workload (sign-off ``power_mw``)  35.52 mW    30.40 mW    bench ``workload``, 1.42 ms
+idle                              13.74 mW    4.94 mW     wake-up bench ``idle``, 17.4 us
+================================  ==========  ==========  ==================================
+
+Idle means both clocks running, the grid loaded and the registers written,
+the last frame drained and its last row sent, no pixel offered, no ring
+traffic and both outputs ready. In idle only the root of the tree, the
+registers outside the unit gates (P0, the window slots, the bank ports, the
+register file and the core side of the ring node, 318 flops with no gate at
+all) and the ring side on ``ring_clk`` (501 flops, 2.35 mW of the idle
+figure) are clocked. A pixel, a register access or ``mbist_en`` wakes the
+units it needs from registers on the free clock, with no added latency at
+the ports. The idle figures come from the flow's extraction, which read
+about 0.5% above sign-off's on the 1.3 workload.
+
 Left to the chip
 ----------------
 

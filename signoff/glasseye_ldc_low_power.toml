@@ -71,6 +71,23 @@ from = ["u_ring_node.u_request_fifo.storage", "u_ring_node.u_request_fifo.writte
 reason = "FIFO words, held in the write domain and read only once the synchronized write pointer shows them"
 
 
+# WAKE-UP RUNS
+# Directed runs of the gated units' wake-up, closing and reset, on the same
+# top as the block's bench. They count for coverage and mutants.
+[[extra_bench]]
+top = "wakeup_tb"
+files = ["build/low_power/src/tb/ring_agent.sv", "rev/low_power/tb/wakeup_tb.sv"]
+plusargs = [
+    "+test=idle +cases=build/low_power/src/tests/cases",
+    "+test=segment_phase +cases=build/low_power/src/tests/cases",
+    "+test=closed_access +cases=build/low_power/src/tests/cases",
+    "+test=reset_closed,reset_streaming +cases=build/low_power/src/tests/cases",
+    "+test=bist_closed,bist_streaming +cases=build/low_power/src/tests/cases",
+    "+test=ready_rise +cases=build/low_power/src/tests/cases",
+    "+test=sof_wait +cases=build/low_power/src/tests/cases",
+    "+test=closed_access,sof_wait +seed=4 +cases=build/low_power/src/tests/cases"
+]
+
 # POWER
 # Release 2.0 gates the core clock by activity. Its workload figure must
 # come out at least 1.5 mW under release 1.3's 35.52 mW on the same run,

@@ -153,3 +153,9 @@ lp-abstract-selftest: lp-abstract
 	grep -v ANTENNA $(LP_ABSTRACT)/swapped_pins.lef > $(LP_ABSTRACT)/geometry_swapped.lef
 	! diff -q $(LP_ABSTRACT)/geometry_1.1.lef $(LP_ABSTRACT)/geometry_swapped.lef
 	test "$$(diff $(LP_ABSTRACT)/geometry_1.1.lef $(LP_ABSTRACT)/geometry_swapped.lef | grep -c '^>')" -ge 2
+
+# Clock insertion and interface slack of the 2.0 layout, for the
+# integration notes.
+.PHONY: lp-interface
+lp-interface: lp-views
+	$(MAKE) --no-print-directory $(lp_check_vars) clock-insertion interface-slack

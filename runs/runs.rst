@@ -294,3 +294,64 @@ figure.
      - 0
      - 582,116
      - Release 1.3
+   * - 2.0 run A: unit gates only, a fifth of the way toward the clock pin
+     - 8bccc95 (earlier patch)
+     - global route (scratch copy routed past the overflow)
+     - --
+     - --
+     - --
+     - 4 edges
+     - --
+     - --
+     - Power revision layout
+   * - 2.0 run B: unit gates only, halfway toward the clock pin
+     - 8bccc95 (earlier patch)
+     - global route
+     - +0.598
+     - 0
+     - --
+     - 2 edges
+     - --
+     - --
+     - Power revision layout
+   * - 2.0 run C: unit and leaf gates, ``rst_n`` on the unit enables
+     - 8bccc95 (earlier patch)
+     - sign-off (FAIL, crossings)
+     - +0.383
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 570,520
+     - Power revision layout
+   * - 2.0 run D: synchronized reset alone on the enables
+     - 8bccc95
+     - sign-off (PASS before the skew goal was added)
+     - +0.321
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 572,002
+     - Power revision layout
+   * - 2.0 run E: tree skew bound 0.08 ns
+     - f52df76 (scratch setting)
+     - sign-off clocks, slack and power; idle 5.13 mW
+     - +0.327
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - --
+     - Power revision layout
+   * - 2.0 runs F and G: 200 um between tree buffers; non-default rules on
+       every tree level
+     - f52df76 (scratch settings)
+     - F routed (latency 3.3 ns); G global route
+     - +0.368, --
+     - 0, --
+     - +0.101, --
+     - 0, 4 edges
+     - --
+     - --
+     - Power revision layout

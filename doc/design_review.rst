@@ -448,7 +448,10 @@ per-unit assertions those of ``make lp-enables`` on the 1.3 RTL.
        synchronized reset and from ``rst_n`` itself, as the 1.3
        configuration bank's gate is.
      - the 1.3 bench on the 2.0 RTL and netlists in sign-off (three random
-       starts and all ones); ``reset_closed`` and ``reset_streaming``
+       starts and all ones); ``reset_closed`` and ``reset_streaming``. Both
+       benches lower ``rst_n`` 0.1 ns after time zero, so a reset held from
+       time zero itself is not simulated; the synchronized reset that opens
+       the gates is low from the first clock edge either way (reasoned)
    * - P3
      - The BIST group's only wake was a running BIST, but ``bist_running`` is
        the controller's own gated register, which leaves IDLE only on an

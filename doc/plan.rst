@@ -588,6 +588,15 @@ centroid of the registers behind it and the clock pin, and each leaf gate
 beside its registers. The tree builder balances the gated and free sinks to
 one latency.
 
+Power is judged at the typical corner in func mode, with the block's own
+extracted wires, on two windows. The workload is the bench's ``workload``
+run from power-on to its end (1.42 ms, about 95% streaming), where it must
+stay at or under 34.0 mW, 4% below release 1.3's 35.52 mW. Idle is a window
+of at least 10 us with both clocks running, the grid loaded and the
+registers written, the last frame drained and its last row sent, no pixel
+offered, no ring traffic and both outputs ready, where the block must take
+at most 5.0 mW. Release 1.3 takes 13.7 mW there.
+
 Sizes and margins
 -----------------
 

@@ -66,15 +66,20 @@ lp-enables-regress: lp-enables-build
 # the splat control registers. The copy of the checker and its design file live in the self-test folder.
 LP_ENABLES_MUTANT = $(LP_ENABLES_DIR)/selftest
 
+# The copies are written again only when they change, so that a bench built
+# from them before is kept.
 lp-enables-selftest: rs-sources
-	@rm -rf $(LP_ENABLES_MUTANT)
 	@mkdir -p $(LP_ENABLES_MUTANT)
 	sed 's/^\(    assign splat_work = \)token_valid$$/\11'"'"'b0/' rev/low_power/unit_enables.sv \
-	    > $(LP_ENABLES_MUTANT)/unit_enables.sv
-	test "$$(diff rev/low_power/unit_enables.sv $(LP_ENABLES_MUTANT)/unit_enables.sv | grep -c '^>')" -eq 1
+	    > $(LP_ENABLES_MUTANT)/unit_enables.sv.new
+	test "$$(diff rev/low_power/unit_enables.sv $(LP_ENABLES_MUTANT)/unit_enables.sv.new | grep -c '^>')" -eq 1
 	python3 -c 'import json; d = json.load(open("$(LP_ENABLES_JSON)")); \
 	    d["files"] = [f.replace("rev/low_power/", "$(LP_ENABLES_MUTANT)/") for f in d["files"]]; \
-	    json.dump(d, open("$(LP_ENABLES_MUTANT)/enables.json", "w"), indent=2)'
+	    json.dump(d, open("$(LP_ENABLES_MUTANT)/enables.json.new", "w"), indent=2)'
+	@for file in unit_enables.sv enables.json; do \
+	    cmp -s $(LP_ENABLES_MUTANT)/$$file.new $(LP_ENABLES_MUTANT)/$$file && rm $(LP_ENABLES_MUTANT)/$$file.new \
+	        || mv $(LP_ENABLES_MUTANT)/$$file.new $(LP_ENABLES_MUTANT)/$$file; \
+	done
 	$(MAKE) --no-print-directory DESIGN_JSON=$(LP_ENABLES_MUTANT)/enables.json SIM_DIR=$(LP_ENABLES_MUTANT) \
 	    SIM_THREADS=$(LP_ENABLES_THREADS) $(call lp_enables_binary,$(LP_ENABLES_MUTANT))
 	$(call lp_enables_runs,$(LP_ENABLES_MUTANT),$(LP_ENABLES_MUTANT)/enables.json,test=workload)

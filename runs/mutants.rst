@@ -148,3 +148,26 @@ it does not catch sign-off's version. We ran the near-range configuration's
 seed-3 draw again on this machine at commit 697c881, and there too #90
 survives, so the 1.2 bench never caught sign-off's mutant; the 1.2 section's
 claim holds for the hand-written mutant only.
+
+Release 2.0
+-----------
+
+The 2.0 configuration's default draw, on the gated RTL with the 1.3 bench
+and the wake-up bench, caught 27 of 30 over all modules and 18 of 20 in
+control logic (``make signoff`` from a clean clone, run record "Release 2.0"). Four survivors are in logic that 1.3 has as
+well: bank port A's read enable ignoring halt and the sweep (#1), a clear
+queue's head bit stuck in the row-done tag (#17), ``p0_close`` stuck at 0 in
+``item_sof`` (#32) and the skid register's halt branch (#102). The first
+matches the 1.1 row above; the other three were not investigated for this
+release, since the revision did not touch their logic. One is in the
+gating logic:
+
+- #91, ``|read_stage2`` stuck at 0 in the drain's ``busy``, which opens the
+  drain's unit gate. A bank's ``read_stage2`` is set two edges after that
+  bank's read issue. The issue edge sets ``entry_reading``, which clears only
+  on ``read_stage3``, one edge after ``read_stage2``, or on a new load, which
+  sets ``entry_waiting``. Whenever ``read_stage2`` is set, ``entry_reading``
+  or ``entry_waiting`` of the same bank is set too, so ``busy`` is the same
+  with or without the term and no run can show the mutant. The term stays,
+  since the enable is written as the OR of every flag of the unit; the
+  answer is this reasoning, not a test.

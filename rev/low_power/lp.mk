@@ -82,9 +82,10 @@ lp-revision-checks:
 	    || grep -q '^IDLE POWER FAIL: .* over the limit' $(POWER_DIR)/idle_row_start/report.txt
 	$(MAKE) --no-print-directory idle-power idle-power-selftest IDLE_FLOW=$(LP_FLOW) IDLE_VIEWS=$(LP_VIEWS)
 	$(MAKE) --no-print-directory power-census CENSUS_POWER=$(LP_SIGNOFF_OUT)/glasseye_ldc_row_start/power/instances.tsv
-	$(MAKE) --no-print-directory gating-census power-census-selftest \
+	$(MAKE) --no-print-directory gating-census \
 	    GATING_POWER=$(LP_SIGNOFF_OUT)/glasseye_ldc_low_power/power/instances.tsv \
 	    GATING_ACTIVITY=$(POWER_DIR)/workload_low_power/activity.saif
+	$(MAKE) --no-print-directory power-census-selftest
 	$(MAKE) --no-print-directory lp-wakeup lp-wakeup-selftest
 	$(MAKE) --no-print-directory lp-compare lp-compare-selftest
 	$(MAKE) --no-print-directory lp-abstract lp-abstract-selftest

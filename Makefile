@@ -37,6 +37,9 @@ pdn_inputs := $(FLOW_DIR)/3_scan.odb flow/common.tcl flow/pdn.tcl
 place_inputs := $(FLOW_DIR)/4_pdn.odb $(SDC_FILE) flow/common.tcl flow/place_global.tcl
 stitch_inputs := $(FLOW_DIR)/5_place.odb $(SDC_FILE) flow/common.tcl flow/scan_stitch.tcl
 detail_inputs := $(FLOW_DIR)/6_stitch.odb $(SDC_FILE) flow/common.tcl flow/place_detail.tcl
+ifneq ($(PORT_CELLS),)
+detail_inputs += $(PORT_CELLS) rev/low_power/port_cells.tcl
+endif
 cts_inputs := $(FLOW_DIR)/7_detail.odb $(SDC_FILE) flow/common.tcl $(CTS_SCRIPT)
 groute_inputs := $(FLOW_DIR)/8_cts.odb $(SDC_FILE) $(PIN_CONTRACT) flow/common.tcl flow/route_global.tcl
 droute_inputs := $(FLOW_DIR)/9_groute.odb $(SDC_FILE) flow/common.tcl flow/route_detail.tcl

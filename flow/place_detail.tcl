@@ -28,6 +28,12 @@ foreach port [all_inputs -no_clocks] {
         puts "buffered input $name"
     }
 }
+
+# A revision can hold the port cells to those of an earlier layout, listed
+# in the table that PORT_CELLS names.
+if {[info exists ::env(PORT_CELLS)] && $::env(PORT_CELLS) ne ""} {
+    source [file dirname [info script]]/../rev/low_power/port_cells.tcl
+}
 repair_design
 
 # LEGALIZATION

@@ -29,7 +29,10 @@ $(LP_SRC)/applied.txt: $(LP_DIR)/stamps/src.sha
 	done
 	@find $(LP_SRC) -name '*.orig' -o -name '*.rej' | grep . && { rm -rf $(LP_SRC); exit 1; } || true
 
-lp_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_JSON)"))["files"]))')
+# design.json names the tree under build/low_power, which sign-off reads. A
+# trial tree elsewhere (LP_DIR) is built from its own copy.
+lp_rtl_files = $(patsubst build/low_power/src/%,$(LP_SRC)/%,\
+    $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_JSON)"))["files"]))'))
 
 $(lp_rtl_files): $(LP_SRC)/applied.txt ;
 
@@ -44,7 +47,9 @@ lp-sim: lp-sources
 # The block's own flow from synthesis on the 2.0 sources, with the 1.1
 # floorplan, macro, pin and grid scripts. Only the clock tree stage differs:
 # it places the unit gates before the tree is built.
-LP_VARS = FLOW_DIR=$(LP_FLOW) VIEWS_DIR=$(LP_VIEWS) RTL_FILES="$(lp_rtl_files)" CTS_SCRIPT=rev/low_power/cts.tcl
+LP_CTS_SCRIPT ?= rev/low_power/cts.tcl
+LP_VARS = FLOW_DIR=$(LP_FLOW) VIEWS_DIR=$(LP_VIEWS) RTL_FILES="$(lp_rtl_files)" CTS_SCRIPT=$(LP_CTS_SCRIPT) \
+    PORT_CELLS=$(LP_PORT_CELLS)
 
 .PHONY: lp lp-layout lp-views lp-place
 lp-place: lp-sources
@@ -89,6 +94,7 @@ lp-revision-checks:
 	$(MAKE) --no-print-directory lp-wakeup lp-wakeup-selftest
 	$(MAKE) --no-print-directory lp-compare lp-compare-selftest
 	$(MAKE) --no-print-directory lp-abstract lp-abstract-selftest
+	$(MAKE) --no-print-directory lp-antenna-compare lp-antenna-compare-selftest
 
 # The simulations behind these checks take a bench build of about twenty
 # minutes each, so they can be run side by side once the layouts exist,

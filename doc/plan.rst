@@ -536,10 +536,12 @@ shift bubbles may hold other values than in 1.3.
 A unit gate sits between the root of ``clk`` and the subtree of each
 activity group. A unit's enable is the OR of work arriving from outside the
 unit and work still inside it, formed from registers, and every unit gate is
-open while the core is in reset, from the synchronizer's output and from
-``rst_n`` itself. A two-state simulation that holds reset from time zero has
-no reset edge, and a gated flop takes its reset value only on an edge, so
-the pin term is needed. A unit is woken from outside itself and never by
+open while the core is in reset, from the reset synchronizer's output. A
+two-state simulation that holds reset from time zero has no reset edge, and
+a gated flop takes its reset value only on an edge, so the reset term is
+needed. ``rst_n`` itself stays off the enables: the first layout had it
+there, and sign-off's crossing check failed it as an unsynchronized path
+into the clock network. A unit is woken from outside itself and never by
 one of its own gated registers.
 
 ==============  ====================================  =========================================
@@ -586,7 +588,11 @@ closed during BIST, since what was in flight is lost anyway.
 Each unit gate is placed before the tree is built, halfway between the
 centroid of the registers behind it and the clock pin, and each leaf gate
 beside its registers. The tree builder balances the gated and free sinks to
-one latency.
+one latency. Behind a unit gate it drives some leaf gates, and the subtrees
+behind them, from cells of drive 1 or 2, which made P5 and the fill output
+the last registers of ``clk`` in release 2.0. From release 2.1, each such
+cell below a leaf gate that sits under a unit gate is given drive 4 once the
+tree is built.
 
 Power is judged at the typical corner in func mode, with the block's own
 extracted wires, on two windows. The workload is the bench's ``workload``

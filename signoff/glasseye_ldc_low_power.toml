@@ -2,10 +2,14 @@ include = "signoff/glasseye_ldc_low_power.limits.toml"
 design = "rev/low_power/design.json"
 patience = 2                           # a 2.6 mm2 core with six RAMs
 
+# A trial layout of the revision can be judged with -D layout_dir=FOLDER.
+[vars]
+layout_dir = "build/low_power/flow"
+
 [files]
-synth = "build/low_power/flow/1_synth.v"
-def = "build/low_power/flow/final.def"
-gds = "build/low_power/flow/final.gds"
+synth = "$layout_dir/1_synth.v"
+def = "$layout_dir/final.def"
+gds = "$layout_dir/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

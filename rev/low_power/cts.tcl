@@ -85,6 +85,80 @@ foreach clock {clk ring_clk} {
     }
 }
 
+# LATE BRANCHES
+# Behind a unit gate the registers wait for two gates, and the tree builder
+# drives a leaf gate, or the subtree behind it, from a cell of drive 1 or 2
+# where that gate sits far from the unit gate. On the routed 2.0 layout these
+# cells made P5 and the fill output the last registers of clk. Each such cell
+# is given drive 4.
+proc clock_gate_above {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+                set driver $load
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return NULL
+        }
+        set net [$input getNet]
+    }
+    return NULL
+}
+
+proc weak_clock_cell {inst} {
+    return [regexp {^sg13g2_(inv|buf)_[12]$} [[$inst getMaster] getName]]
+}
+
+proc stronger {inst} {
+    regsub {_[12]$} [[$inst getMaster] getName] _4 name
+    return [[ord::get_db] findMaster $name]
+}
+
+set resized {}
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+        continue
+    }
+    if {[clock_gate_above [$gate findITerm CLK]] eq "NULL"} {
+        continue
+    }
+    set cells {}
+    set feed [[$gate findITerm CLK] getNet]
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && [llength [$feed getITerms]] == 2} {
+            lappend cells [$iterm getInst]
+        }
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gated getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    foreach inst $cells {
+        if {[weak_clock_cell $inst]} {
+            lappend resized "[$inst getName] [[$inst getMaster] getName]"
+            $inst swapMaster [stronger $inst]
+        }
+    }
+}
+puts "late branches: [llength $resized] clock cells given drive 4"
+foreach line $resized {
+    puts "  $line"
+}
+
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_constraints

@@ -513,3 +513,77 @@ per-unit assertions those of ``make lp-enables`` on the 1.3 RTL.
        only the unit's control and valid registers and the data registers
        that are later read while valid.
      - the port comparison; the per-unit assertions in that form
+
+Design review of release 2.1
+----------------------------
+
+The specification's plan for release 2.1 ("Release 2.1") was read by one
+reader with only the requirements, the plan, and the 2.0 documents, patch
+and clock tree script. The reader worked the root-fed leaf gate through
+every mode and found it equal to the two gates in series: with
+``scan_en`` on both test pins, (Eu or SE) and (El or SE) equals (Eu and El)
+or SE. The reader also found the direction of the antenna rule right for a
+check at the top. Rows S1 to S4 are the findings, fixed in the plan before
+any run. The attempts and their figures are in the run record
+"Clock skew of the power revision".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Level balancing tried first would spend the idle margin. 2.0 idles
+       60 uW under its 5.0 mW limit, and balancing pads every shallow
+       branch to P5's depth of two gates at about 5 uW a buffer (run E rose
+       to 5.13 mW this way). With a stop rule on skew alone, a balanced
+       tree could close skew over the idle limit before the attempts at
+       the cause were made.
+     - serious
+     - Every attempt starts from 2.0 and is kept only if skew, idle power,
+       workload power, the ports and every limit pass together. The
+       root-fed leaf gate comes first and the cloned unit gate second.
+       Level balancing is not one of the attempts at the cause.
+     - the table of attempts in the run record, with all five figures on
+       each
+   * - S2
+     - Skew judged at the clock tree stage misreads it. The tree builder
+       held its 0.15 ns bound in run D while sign-off read 0.295 ns on the
+       routed layout, a gap larger than the 75 ps to recover, and idle
+       power is defined on the routed, extracted layout.
+     - serious
+     - Every attempt is judged on the routed layout by sign-off's
+       ``clock_skew_ns`` (its ``clocks`` check alone) and by the idle power
+       script.
+     - the same table
+   * - S3
+     - Port cells fixed before placement would be lost. Port buffers are
+       inserted at detailed placement, after scan stitching. A buffer fixed
+       early on ``scan_out`` is removed with the tie net when stitching
+       reconnects the port, one on ``scan_in`` is left unloaded, the port
+       buffering adds its own buffer in front of a fixed cell, and the
+       clock pins drive root buffers that exist only after the tree.
+     - serious
+     - The port cells are inserted where the flow inserts them, then set to
+       the 1.1 master and place of the cell on the same port net, fixed and
+       kept from resizing before repair and legalization. The clock pins
+       are out of reach, and the route from pin to cell can still differ.
+     - the antenna comparison (``make lp-antenna-compare``), with the count
+       of pins that differ and of those worse for the top
+   * - S4
+     - The gating survivor (``|read_stage2`` in the drain's enable) can be
+       neither killed nor proved by equivalence. The term is redundant
+       only in reachable states, so no test kills it, and an equivalence
+       check with matched registers finds the unreachable state in which
+       it matters.
+     - minor
+     - Its invariant (a bank's ``read_stage2`` implies that bank's
+       ``entry_reading`` or ``entry_waiting``) is asserted over every bench
+       run and the seed regression, and the mutant is recorded as
+       equivalent under it.
+     - ``make lp-invariant`` and ``make lp-invariant-regress``; the mutant
+       record "Release 2.1"

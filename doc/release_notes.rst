@@ -1,0 +1,459 @@
+Release notes
+=============
+
+Every release of Glasseye-LDC stands on one floorplan, with one outline, RAM
+placement and power grid, and from release 1.1 on with the same pins.
+Releases 1.0 and 1.1 are layouts of the RTL frozen at commit 8945b1a.
+Releases 1.2 and 1.3 are ECOs, each on the routed database of the release
+before it, and release 2.0 is a new netlist and layout of the 1.3 function
+with its core clock gated. Each release is built from one commit, and the
+commits between that one and its tag change only records and documents
+unless said otherwise.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new netlist and layout with the function of 1.3, cycle for
+cycle at every port, on the same floorplan, macros, pins and power grid,
+with the core clock gated by activity (specification, "Clock gating"). Five
+unit gates sit between the clock root and the point path, the column
+engine, the splat engine, the drain and the BIST controller. Each opens on
+work arriving or held inside the unit and while the synchronized core reset
+is asserted. Below them, and on the registers outside them, 43 new leaf
+gates replace the hold multiplexers of every load-enabled group of eight
+bits or more, next to the 40 gates of 1.3. The bank ports, the window
+sweep, P0 and the ring side stay outside the unit gates.
+
+- ``rev/low_power/rtl.patch`` applies after both ECO patches to copies
+  under ``build/low_power/src``, and the 1.3 bench, model and cases are used
+  as they stand. ``make lp`` runs the block's own flow from synthesis, with
+  the 1.1 floorplan, pin and grid scripts and a clock tree stage that places
+  the unit gates first.
+- Before any gate was written, each unit's enable was bound into the 1.3
+  RTL with an assertion that a closed enable leaves the unit's control,
+  valid and held data registers unchanged (``make lp-enables``). Every bench
+  run and 3,000 seeded runs passed.
+- ``make lp-compare`` runs every bench run and every wake-up run on the 1.3
+  and the 2.0 RTL and compares every output and ready port on every edge.
+  It found 20 of 20 identical, and ``make lp-compare-regress`` 3,000 of
+  3,000 over 300 seeds. A 2.0 copy whose point unit gate opens an edge late
+  fails it.
+- ``signoff/glasseye_ldc_low_power.toml`` takes the block's limits, the 1.3
+  bench, the wake-up bench as an extra bench, and goals of 34.0 mW on the
+  workload and 0.22 ns of clock skew.
+
+The design review rows P1 to P9 each have their run, and the idle power,
+gating census, port comparison and wake-up checks were each seen to fail on
+a bad input.
+
+Release 2.0 (tag ``release-2.0``) is built from commit 86b842e. The commits
+after it add the wake-up bench to the 2.0 configuration as an extra bench,
+and change a self-test's rebuild rule, records and documents. ``make
+signoff`` from a clean clone rebuilt 1.1, the two ECOs and 2.0, and signed
+off the four configurations with ``--record``. 1.1, 1.2 and 1.3 ended
+SIGNOFF PASS as before (29, 30 and 30 checks), and the 2.0 configuration
+ended SIGNOFF OPEN, with 28 checks passed and its skew goal open, as
+``signoff/pending`` lists it. The own checks of 1.1 to 1.3 passed in that
+run. Those of 2.0 passed in it up to the census self-test, which failed for
+a fault of its recipe, and after the fix (commit e66e48e) the rest passed in
+the same tree. The figures below come from that run (run record "Release
+2.0").
+
+=============================  ===============  ===============  ===============
+figure                         1.3              2.0              target
+=============================  ===============  ===============  ===============
+workload power (typical)       35.52 mW         30.40 mW         34.0 mW at most
+idle power (typical, 17 us)    13.74 mW         4.94 mW          5.0 mW at most
+ports against 1.3              --               identical        identical
+setup WNS (slow)               +0.689 ns        +0.321 ns        met
+hold WNS (fast)                +0.0714 ns       +0.0620 ns       met
+clock skew, ``clk`` (slow)     0.224 ns         0.295 ns         0.22 ns (open)
+port skew, ``clk`` (slow)      0.097 ns         0.194 ns         0.5 ns at most
+static IR drop                 0.17%            0.20%            3% per rail
+synthesized cells              28,342           27,222           56,200 (limits)
+cell area                      582,116 um2      572,002 um2      --
+wire length                    1,920,469 um     1,910,126 um     --
+excepted endpoints             390              390              all in reason
+throughput, latency            1.0, 6           1.0, 6           1.0, 6
+LEF                            1.1's            1.1's but for    1.1's byte for
+                                                antenna figures  byte (open)
+=============================  ===============  ===============  ===============
+
+Of the workload's 5.1 mW saving, registers gave 3.5 mW and the clock network
+1.6 mW. Coverage is 100% of lines and 98.7% of branches, and the mutant draws
+caught 27 of 30 and 18 of 20. The one survivor in the gating logic is a
+redundant term of the drain's enable (run record "Mutants and coverage").
+``signoff run --release`` was not run on 2.0, since its open items would fail
+it, and ``make ci`` was not run on a clean clone of the final commit.
+
+The 2.0 port skew, static drop, coverage and the split of the saving
+are not quoted in the run record "Release 2.0". They come from sign-off's
+report on the 2.0 layout of run D (run record "Power revision layout"),
+whose setup, hold, skew and power figures equal those above.
+
+Open and weak points:
+
+- Release 2.0 misses two of its own targets, both listed in
+  ``signoff/pending`` with their figures, so its configuration ends
+  SIGNOFF OPEN rather than PASS. The spread of clock arrivals on ``clk`` is
+  0.295 ns at the slow corner against 1.3's 0.22 ns. P5's registers at the
+  east edge arrive last behind two gates, and a tighter tree bound that
+  brought it to 0.239 ns padded the free branches and put idle power over
+  its target (5.13 mW). A bound of 200 um between tree buffers gave 0.31 ns,
+  and non-default rules on every tree level overflowed global routing (run
+  record "Power revision layout").
+- The abstract's outline, pins and obstructions are 1.1's byte for byte, but
+  the antenna figures of 132 of 153 pins describe the new wiring behind
+  them. Only one attempt was made, and holding the port cells and their
+  wires to 1.1's was not tried.
+- Idle power passes with 1% in hand (4.94 mW against 5.0), on the flow's
+  extraction, which read 0.5% high against sign-off's on the 1.3 workload.
+  The ring side, which the plan leaves ungated, is 2.35 mW of it.
+- The port comparison and the wake-up bench drop ``rst_n`` 0.1 ns after
+  time zero, so a reset held from time zero is reasoned, not simulated, for
+  the gated units (review row P2). The 300-seed comparison ran with a 1.3
+  binary built before a declaration-only change to the port trace.
+- One mutant in the gating logic survives, a redundant term of the drain's
+  enable, answered by reasoning. Four survivors lie in logic that 1.3 has
+  as well, and three of them were not investigated for this release (run
+  record "Mutants and coverage").
+
+The chip takes new views of 2.0 and balances its tree to the 2.0 models
+(integration notes, "Release 2.0"). The run records "Power on 1.3" and
+"Power revision layout" give the measurements before the gating and the
+layout runs.
+
+Release 1.3
+-----------
+
+Release 1.3 removes a gap in the rectified output that releases 1.1 and 1.2
+share (run record "Row-start gap"). After the drain has been idle, a row's
+first word could enter the current-word register while its second word
+still waited for bank 1, which the splat engine held. Column 0 then left
+and column 1 waited for column 2, so the row paused after its first pixel
+while ``rect_ready`` was high. The drain engine now loads a row's first word
+into an empty current-word register only with the row's second word ready
+too, and a busy register keeps the 1.2 condition, so rows drained back to
+back keep their timing.
+
+The specification's "Drain" section states the output rate at the ports. A
+row's 320 pixels leave on consecutive edges while ``rect_ready`` is high, as
+long as the splat engine leaves every bank free on at least one edge in
+four. A row whose releasing word is accepted 34 edges or more before the
+previous row's last pixel follows it without a gap, and after an idle drain
+a row pauses only before its first pixel. Every output value is that of 1.2.
+
+The change is a second ECO, on the routed 1.2 database.
+
+- ``eco/row_start/`` holds the RTL and bench patches, applied after the
+  near-range patches to copies under ``build/eco/row_start/src``. The 1.1
+  and 1.2 sources, databases and views are built as before.
+- ``make rs`` synthesizes the patched RTL with the frozen script and
+  settings, finds the net where the change enters the routed 1.2 netlist,
+  adds 9 cells in free sites with every old cell locked, routes the 21
+  touched nets again, and writes fill, GDS, views and the picture under
+  ``build/eco/row_start``. No cell was removed, moved or resized, no flop
+  was added, and the LEF is that of 1.1 byte for byte.
+- ``signoff/glasseye_ldc_row_start.toml`` signs off the ECO layout with a
+  ``[frozen]`` table whose start is the routed 1.2 layout, and goals on the
+  cells added (20 at most), removed, moved and resized (none).
+- The release 1.3 bench drops the allowance that ``near_backpressure`` gave
+  a row start, exempts a gap only after four or more consecutive splat
+  reads of one bank, checks every row released with the margin for a gap
+  before it, and adds the directed runs of the design review of ECO 2.
+- ``make regress`` runs every randomized bench run over 300 seeds on the
+  1.1, 1.2 and 1.3 RTL, within half an hour at 8 workers. The run record
+  "Seed regression" gives a run over 400 seeds.
+
+.. image:: images/eco_row_start_cells.png
+   :width: 600
+
+Release 1.3 (tag ``release-1.3``) is built from commit 697c881. ``make
+signoff`` from a clean clone of 697c881 rebuilt 1.1, then the near-range
+ECO, then the row-start ECO, and all three configurations ended SIGNOFF
+PASS (29, 30 and 30 checks, ``frozen`` and its goals included for both
+ECOs), with the project's own checks passing on the three layouts after
+them. ``signoff run --release`` on the row-start configuration in the same
+tree then ended SIGNOFF PASS with 31 checks, the record included. ``make
+ci`` with an empty HOME passed 17 of 17 on a clean clone of 697c881. The
+figures below come from the ``make signoff`` run (run record "Release
+1.3").
+
+==========================  ===============  ===============
+figure                      1.2              1.3 (ECO)
+==========================  ===============  ===============
+setup WNS (slow)            +0.689 ns        +0.689 ns
+hold WNS (fast)             +0.0715 ns       +0.0714 ns
+clock skew                  0.22 ns          0.22 ns
+synthesized cells           28,354           28,342
+cell area                   582,030 um2      582,116 um2
+wire length                 1,919,072 um     1,920,469 um
+power on the workload       35.52 mW         35.52 mW
+timed endpoints             40,668           40,668
+excepted endpoints          390              390
+cells added, removed        590, 191         9, 0
+cells moved, resized        0, 0             0, 0
+==========================  ===============  ===============
+
+The 1.3 bench passes its twelve entries, backpressure seeds 8 and 14 and the
+directed runs of the design review of ECO 2 among them. Coverage is 100% of
+lines and 98.9% of branches, and the mutant draws pass both bars with no
+survivor in the ECO's logic. The seed regression passed every 1.3 run over
+400 seeds, and lists the 1.1 and 1.2 failures with their causes. The gap was
+traced to its cause, and the review rows R1 to R4 each have their run (run
+records "Row-start gap", "Row-start ECO", "Seed regression" and "Release
+1.3").
+
+Weak points:
+
+- Errata of releases 1.1 and 1.2, kept with their frozen benches: the
+  row-start gap (integration notes, "Release 1.3"), which fails
+  ``backpressure`` with 22 of 400 seeds, 8 and 14 among them, and two races
+  in those benches, which fail a few seeds of the reset and register runs
+  (run record "Seed regression").
+- The between-row rule holds only with ``rect_ready`` high on the 16 edges
+  up to the previous row's last pixel, which is what the bench checks. A
+  stall just before that pixel might make a row released exactly at the
+  margin start one edge late on 1.3. This was reasoned from the RTL and not
+  simulated.
+- Two mutants of the seed-3 draw survive in both ECO configurations and are
+  answered by reasoning only (see release 1.2).
+
+Release 1.2
+-----------
+
+Release 1.2 adds the near-range cut, register 0x0E ``min_range`` and the
+sticky status bit 6 ``near_range`` (specification, "Pixel stream", near
+pixels; interface description, "Registers" and "Where requests meet"). A
+pixel of an open frame inside the grid whose range is below the frame's
+copy of ``min_range`` gives point 0 with its markers, writes nothing to the
+window, adds nothing to ``drop_count`` and sets bit 6. With ``min_range`` at
+0, its reset value, every output and register read equals 1.1's.
+
+The change is an ECO on the routed 1.1 database, not a new layout.
+
+- The RTL change, and the model, bench and cases changes, are patches in
+  ``eco/near_range/``. ``make`` applies them to copies under
+  ``build/eco/near_range/src``. ``rtl/``, ``tb/``, ``model/``, ``tests/``
+  and the flow scripts are those of 1.1, so ``make layout views`` still
+  builds the 1.1 database and views under ``build/flow`` and
+  ``build/views``.
+- ``make eco`` synthesizes the patched RTL with the frozen script and
+  settings, finds the changed cones by simulating both netlists, and runs
+  five layout steps on ``build/flow/final.odb`` under
+  ``build/eco/near_range``: the cones, placement beside their logic with
+  every old cell locked, scan and clocks, incremental route of the touched
+  nets, and a timing round held to new cells, then fill, GDS and every view.
+- It added 590 cells (543 in the new cones, 34 flops, 5 named clock buffers,
+  8 buffers of the timing round) and removed 191. No old cell moved or
+  changed size, and the ports, pins, outline and LEF are those of 1.1 byte
+  for byte. The 34 new flops joined ``clk`` chains 0 and 1 (616 flops each).
+- ``signoff/glasseye_ldc_near_range.toml`` signs off the ECO layout against
+  the patched RTL and bench, with a ``[frozen]`` table whose start is the
+  routed 1.1 layout and whose goals bound the cells added (620), removed
+  (200) and moved (0).
+
+The run record "Near-range ECO" gives what each step did, the new flops and
+their clock leaves, timing by mode and corner, the failed attempts and a
+full 1.1 against 1.2 table. The integration notes ("Release 1.2") say which
+views the chip must take again. The ECO layout with its cells marked:
+
+.. image:: images/eco_cells.png
+   :width: 600
+
+Release 1.2 (tag ``release-1.2``) is built from commit 44d0751. ``make
+signoff`` from a clean clone of 44d0751 rebuilt 1.1 and then the ECO, and
+both configurations ended SIGNOFF PASS, 1.1 with 29 checks and the ECO with
+30 (``frozen`` and its goals included), with the project's own checks
+passing on both layouts after them. ``signoff run --release`` on the ECO
+configuration in the same tree then ended SIGNOFF PASS with 31 checks, the
+record included. ``make ci`` with an empty HOME passed 16 of 16 on a clean
+clone of e21d7f2. The figures below come from the ``make signoff`` run (run
+record "Release 1.2").
+
+==========================  ===============  ===============
+figure                      1.1              1.2 (ECO)
+==========================  ===============  ===============
+setup WNS (slow)            +0.689 ns        +0.689 ns
+hold WNS (fast)             +0.0705 ns       +0.0715 ns
+clock skew                  0.22 ns          0.22 ns
+synthesized cells           28,090           28,354
+cell area                   576,769 um2      582,030 um2
+wire length                 1,872,113 um     1,919,072 um
+power on the workload       35.37 mW         35.52 mW
+timed endpoints             40,396           40,668
+excepted endpoints          390              390
+cells added, removed        --               590, 191
+cells moved, resized        --               0, 0
+==========================  ===============  ===============
+
+Global-route overflow and router markers are 0 on both, and the static drop
+is 0.17% on both. The ECO configuration's bench, coverage (100% of lines,
+98.9% of branches) and mutants (28 of 30, 19 of 20) ran on the patched RTL
+and bench. The review rows E1 to E7 each have their run, and the ECO's own
+checks pass.
+
+Weak points:
+
+- The ECO's clock buffers stand at their flops' mean place at their
+  neighbours' depth and were not balanced further. The ECO routes every
+  touched net again whole, so some 1.1 wires moved.
+- Two mutants of the seed-3 draw survive in both ECO configurations and are
+  answered by reasoning only: ``halt_held`` and ``sweep_done`` never reset.
+  The check that release 1.2 added for ``sweep_done`` catches a mutant
+  written into the RTL but not sign-off's netlist mutant, which a reset of
+  the specified length clears (run record "Mutants and coverage").
+- 375 of 15,967 points of sign-off's RTL comparison rest on random
+  simulation in each ECO configuration's last ``make signoff`` run.
+- The row-start gap fails ``backpressure`` with seeds 8 and 14, as on 1.1.
+  Release 1.3 removes it.
+
+Release 1.1
+-----------
+
+Release 1.1 is a layout release on the frozen RTL, built from commit a1ae0d9
+(tag ``release-1.1``). Its figures are those of the layout of commit
+ff65a3d, which a1ae0d9 rebuilds byte for byte. ``make signoff`` from a clean
+clone of a1ae0d9 rebuilt everything from synthesis to GDS and the views,
+and the whole ``signoff`` run ended SIGNOFF PASS with all 30 checks that
+apply, the lock and the record included (frozen, rebuilt, levels and faults
+not applicable). The project's own checks passed after it. ``signoff run
+--release`` on that tree ended SIGNOFF PASS too (run record "Release 1.1").
+``signoff/pending`` was empty.
+
+What changed from 1.0:
+
+- Every signal pin stands where the pin contract in the specification's
+  floorplan section puts it ("Pin assignment"). Each bus runs in bit order
+  with its valid, sof, eol and ready beside it, in stated groups, on the
+  track grid at 1.68 um (Metal3) and 1.92 um (Metal4). The floorplan script
+  places them from ``constraints/glasseye_ldc_pins.csv``, and the floorplan
+  check holds the layout and the LEF to it and fails on two swapped bits.
+- Each pin group has an access band free of the block's own wires but for
+  each pin's own track, and the LEF obstructs every layer that the block
+  uses over the whole die except these bands and the keep-out. The 1.0 LEF
+  left parts of most pins obstructed, one pin entirely, and the layers open
+  between the block's shapes.
+- The port registers stand beside their pins in placement regions, P0's
+  skid buffer and input register at the depth pins, and P5 and the fill
+  stage at the east edge.
+- The RTL, the netlist, the outline, the RAM placement and the power grid
+  are those of 1.0. Every pin moved, so the chip must replace the 1.0
+  abstract (integration notes, "Pins").
+
+.. image:: images/routed.png
+   :width: 600
+
+The routed layout of release 1.1 (commit ff65a3d): the ray RAMs turned on
+their sides in the north-west, the four window banks facing one channel in
+the east, the depth pins on the west edge below the ray RAMs, the output
+pins in the mouth of the bank channel, the north pins over the corridor
+east of the ray RAMs, the TopMetal1 supply straps running north-south, and
+the keep-out in the south-east corner.
+
+The run record "Pin contract" compares 1.0 and 1.1 interface by interface.
+Setup WNS fell from +0.853 to +0.689 ns, on a bank's read into its BIST
+comparator, where the clock tree now reaches the RAM after the comparator
+(skew 0.17 to 0.22 ns). Hold WNS fell from +0.095 to +0.071 ns, on a scan
+link, where the ECO round's 50 ps margin stops the repair. The point outputs
+gained 0.94 ns of clock-to-output and ``rect_ready`` lost 0.9 ns, every
+budget still met.
+
+The figures against the targets come from the ``make signoff`` run and from
+the run that recorded them in ``runs/signoff.csv`` on the same layout (run
+records "Release 1.1" and "Pin contract") unless a row says otherwise.
+
+==========================  =================  ========================  =====================================
+target                      specification      measured                  source
+==========================  =================  ========================  =====================================
+core clock, setup (slow)    8.70 ns            WNS +0.689 ns             sign-off slack, all three modes
+hold (fast)                 met                WNS +0.071 ns             sign-off slack, all three modes
+hold into the RAMs (fast)   met                +0.088 ns                 sign-off slack, all three modes
+clock skew                  --                 0.22 ns                   sign-off clocks
+port budgets                limits file        met                       sign-off slack, sdc, clocks
+pin contract                specification      every pin, layout, LEF    floorplan check
+pin access                  free at the edge   151 of 151 pins           floorplan check on layout and LEF
+throughput                  1 pixel/cycle      1.0                       bench ``workload``
+point latency               7 cycles at most   6                         bench ``workload``
+splat on a repeated word    no stall           no input stall            bench ``workload``
+cells                       56,200 (limits)    28,090 (synthesis)        sign-off size, RECIP_WIDTH 20
+utilization at RTL freeze   53%                52.9%                     floorplan check on the placed design
+outline                     about 1.6:1        2,039.44 x 1,287.64 um    die
+die area                    2,630,000 um2 max  2,626,065 um2             sign-off goals
+static IR drop              3% per rail        0.17% VDD, 0.16% VSS      sign-off ir, fed at every pin
+power on the workload       --                 35.4 mW                   sign-off power, typical corner
+excepted endpoints          --                 390 of 40,396 timed       sign-off exceptions, all in reason
+BIST on all six RAMs        pass               pass                      bench ``bist``, ``bist_inject``
+DRC and LVS                 clean              clean                     sign-off drc (extra rules on), lvs
+timing models               match the layout   within 2.1 ps             ``make check-views``
+==========================  =================  ========================  =====================================
+
+The cell limit is twice the corrected estimate of 28,100 cells, found by
+synthesis at RECIP_WIDTH 20 (specification, "Projector"). ``make views``
+builds the hand-off views under ``build/views``, and the integration notes
+give the conditions of each view ("Views"), the pins, the supply straps,
+the clock insertion, power, scan and BIST. There is no mbist model, since
+its models equal func's.
+
+With 1.1 these stand closed:
+
+- The specification, the interface, the review table and the reference model.
+- The RTL of every unit at full size, frozen at commit 8945b1a, with
+  ``RECIP_WIDTH`` set to 20 from the first synthesis (run record "Reciprocal
+  width").
+- The self-checking testbench. Twelve runs pass, coverage is 100% of lines
+  and 99% of branches, mutants meet both bars, and every reachable survivor
+  has a check (run record "Mutants and coverage").
+- Constraints for ``func``, ``mbist`` and ``scan_shift``, with every excepted
+  endpoint held to its reason (run record "Exceptions accounted").
+- The power grid as planned, with Metal5 straps over the whole core (run
+  record "Metal5 mesh over the core").
+- The pin contract, stated in the specification and held by the floorplan
+  check on the layout and the LEF (run record "Pin contract").
+- The flow from synthesis to GDS, the hand-off views for every mode and
+  corner, and the whole sign-off.
+- The project's own checks, each with a self-test that is seen to fail:
+  floorplan, pin and scan targets, scan shift through every chain, the
+  four-state run after reset, equivalence of the placed netlist, the
+  exception accounting, and the timing models against flat timing.
+
+Weak points, which hold for every later release on this layout:
+
+- The static IR drop is fed at the block's own pins, so it is the block's
+  share alone. DRC and LVS see the RAMs as black boxes, and density rules
+  and fill were not run (integration notes, "Left to the chip").
+- The Metal1 rails reach the Metal5 mesh only through their via stacks to
+  TopMetal1, since the grid builder joins no two layers that run the same
+  way (Tools, "Notes"). The stacks are two cuts wide, which raised the drop
+  from 0.05% to about 0.2%.
+- Hold margins stop where the flow's repair stops: +0.071 ns at the fast
+  corner, where the ECO round repairs to its own 50 ps margin.
+- The timing models' least period of ``ring_clk`` reads 0.1% to 0.2% over
+  the flat figure (1.3% on the 1.0 layout) for a reason not found, and the
+  func models carry hold arcs on the resets that the block does not time
+  (integration notes, "Views").
+- The pin contract assumes a block placed unturned, with its corner on the
+  chip's track grid. No neighbour or chip-level bus was routed to the pins,
+  so pin access rests on the access bands and the checks of the layout and
+  LEF, not on a chip router's run.
+- The clock tree's skew rose from 0.17 to 0.22 ns with the port register
+  regions, and the worst setup end is a bank read that it reaches late.
+  The margin holds, but the tree was not balanced by hand.
+- 377 of 15,865 points of sign-off's RTL comparison rest on random
+  simulation in the 1.1 configuration's last ``make signoff`` run. The
+  survivors of the mutant draws that no port can show are listed with their
+  reasons in the run record "Mutants and coverage".
+- The row-start gap, found after the release, fails ``backpressure`` with
+  seeds 8 and 14 and is carried as an erratum (see release 1.3).
+
+Release 1.0
+-----------
+
+Release 1.0 is built from commit 76aa058 (tag ``release-1.0``), whose
+layout is that of commit fcaf422 on the Metal5 mesh. It took its pins from
+the pin placer. ``make signoff`` from a clean clone of 76aa058 and
+``signoff run --release`` on the same tree both ended SIGNOFF PASS with 30
+checks. Setup WNS was +0.853 ns, hold WNS +0.095 ns, clock skew 0.17 ns, the
+cell area 579,554 um2 and the workload power 35.43 mW. The sign-off and
+release runs are in the run record "Release 1.0", and its figures beside
+1.1's in the run record "Pin contract".

@@ -40,7 +40,7 @@ $(FLOW_DIR)/scan_chains.tsv: $(FLOW_DIR)/6_stitch.odb
 
 $(eval $(call layout_stage,8_cts,cts,$(CTS_SCRIPT)))
 $(eval $(call layout_stage,9_groute,groute,flow/route_global.tcl))
-$(eval $(call layout_stage,10_route,droute,flow/route_detail.tcl))
+$(eval $(call layout_stage,10_route,droute,$(DROUTE_SCRIPT)))
 $(eval $(call layout_stage,final,eco,flow/eco.tcl))
 
 # HAND-OFF VIEWS

@@ -3,6 +3,8 @@ VIEWS_DIR ?= build/views
 SDC_FILE := constraints/glasseye_ldc.sdc
 SDC_MODE ?= func
 CTS_SCRIPT ?= flow/cts.tcl
+DROUTE_SCRIPT ?= flow/route_detail.tcl
+DROUTE_EXTRA ?=
 
 export FLOW_DIR VIEWS_DIR SDC_FILE SDC_MODE
 
@@ -42,7 +44,7 @@ detail_inputs += $(PORT_CELLS) rev/low_power/port_cells.tcl
 endif
 cts_inputs := $(FLOW_DIR)/7_detail.odb $(SDC_FILE) flow/common.tcl $(CTS_SCRIPT)
 groute_inputs := $(FLOW_DIR)/8_cts.odb $(SDC_FILE) $(PIN_CONTRACT) flow/common.tcl flow/route_global.tcl
-droute_inputs := $(FLOW_DIR)/9_groute.odb $(SDC_FILE) flow/common.tcl flow/route_detail.tcl
+droute_inputs := $(FLOW_DIR)/9_groute.odb $(SDC_FILE) flow/common.tcl $(DROUTE_SCRIPT) $(DROUTE_EXTRA)
 eco_inputs := $(FLOW_DIR)/10_route.odb $(SDC_FILE) flow/common.tcl flow/eco.tcl
 gds_inputs := $(FLOW_DIR)/final.def flow/merge_gds.py
 views_inputs := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.slow.spef $(SDC_FILE) flow/common.tcl flow/views.tcl

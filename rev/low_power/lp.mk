@@ -45,10 +45,12 @@ lp-sim: lp-sources
 
 # LAYOUT
 # The block's own flow from synthesis on the 2.0 sources, with the 1.1
-# floorplan, macro, pin and grid scripts. Only the clock tree stage differs:
-# it places the unit gates before the tree is built.
+# floorplan, macro, pin and grid scripts. The clock tree stage places the
+# unit gates before the tree is built and sizes the late branches, and the
+# detailed routing stage evens out the routed tree.
 LP_CTS_SCRIPT ?= rev/low_power/cts.tcl
 LP_VARS = FLOW_DIR=$(LP_FLOW) VIEWS_DIR=$(LP_VIEWS) RTL_FILES="$(lp_rtl_files)" CTS_SCRIPT=$(LP_CTS_SCRIPT) \
+    DROUTE_SCRIPT=rev/low_power/route_detail.tcl DROUTE_EXTRA="flow/route_detail.tcl tools/clock_repair.tcl" \
     PORT_CELLS=$(LP_PORT_CELLS)
 
 .PHONY: lp lp-layout lp-views lp-place

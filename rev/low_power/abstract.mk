@@ -59,3 +59,12 @@ lp-antenna-compare-selftest:
 	$(call antenna_must_fail,$(ANTENNA_SELFTEST)/missing_pin.lef,missing_pin,pin scan_out\[7\] is missing)
 	$(call antenna_must_fail,$(ANTENNA_SELFTEST)/no_such.lef,missing_file,no file)
 	@echo "antenna comparison self-test: 4 bad inputs caught"
+
+# The integration notes list every pin whose figures differ, from the
+# comparison of the released abstract. The list is committed with its
+# generator.
+ANTENNA_NOTES := doc/abstract_antenna.rst
+
+.PHONY: lp-antenna-notes
+lp-antenna-notes: lp-antenna-compare
+	python3 scripts/antenna_notes.py $(LP_ABSTRACT)/antenna_compare.tsv --release 2.1 --out $(ANTENNA_NOTES)

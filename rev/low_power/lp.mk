@@ -97,6 +97,7 @@ lp-revision-checks:
 	$(MAKE) --no-print-directory lp-compare lp-compare-selftest
 	$(MAKE) --no-print-directory lp-abstract lp-abstract-selftest
 	$(MAKE) --no-print-directory lp-antenna-compare lp-antenna-compare-selftest
+	$(MAKE) --no-print-directory lp-invariant lp-invariant-selftest
 
 # The simulations behind these checks take a bench build of about twenty
 # minutes each, so they can be run side by side once the layouts exist,
@@ -104,12 +105,12 @@ lp-revision-checks:
 # workload of 1.3 and 2.0, the wake-up bench and the port trace binaries.
 lp-prebuild: lp-sources rs-sources
 	$(MAKE) --no-print-directory lp-late-sources $(WAKEUP_DESIGN)
-	$(MAKE) --no-print-directory -k -j 6 lp-prebuild-jobs
+	$(MAKE) --no-print-directory -k -j 7 lp-prebuild-jobs
 
 .PHONY: lp-prebuild-jobs prebuild-enables prebuild-enables-selftest prebuild-workload-1.3 \
-    prebuild-workload-2.0 prebuild-wakeup prebuild-compare
+    prebuild-workload-2.0 prebuild-wakeup prebuild-compare prebuild-invariant
 lp-prebuild-jobs: prebuild-enables prebuild-enables-selftest prebuild-workload-1.3 prebuild-workload-2.0 \
-    prebuild-wakeup prebuild-compare
+    prebuild-wakeup prebuild-compare prebuild-invariant
 
 # Each job starts a few seconds after the one before, so that their makes
 # do not check the patched trees' stamps at the same moment.
@@ -127,6 +128,8 @@ prebuild-workload-1.3:
 prebuild-workload-2.0:
 	sleep 40; $(MAKE) --no-print-directory idle-power-workload IDLE_FLOW=$(LP_FLOW) IDLE_VIEWS=$(LP_VIEWS) \
 	    > $(LP_DIR)/prebuild_workload_2.0.log 2>&1
+prebuild-invariant:
+	sleep 60; $(MAKE) --no-print-directory lp-invariant > $(LP_DIR)/prebuild_invariant.log 2>&1
 prebuild-wakeup:
 	sleep 50; $(MAKE) --no-print-directory $(WAKEUP_DIR)/verilator/wakeup_tb DESIGN_JSON=$(WAKEUP_DESIGN) \
 	    SIM_DIR=$(WAKEUP_DIR) SIM_THREADS=2 > $(LP_DIR)/prebuild_wakeup.log 2>&1

@@ -171,3 +171,199 @@ gating logic:
   with or without the term and no run can show the mutant. The term stays,
   since the enable is written as the OR of every flag of the unit; the
   answer is this reasoning, not a test.
+
+Release 2.1
+-----------
+
+We ran sign-off's ``coverage`` and ``mutants`` checks in the 2.0
+configuration (``signoff/glasseye_ldc_low_power.toml``) on the sources of
+commit 1840892, with the 2.0 RTL as ``make lp-sources`` had built it: the
+default draw and the draws of seeds 2 and 3 (``signoff run --only
+coverage,mutants [--seed N]``, each with its own output folder, the
+default draw at 4 jobs and the others at 2). The
+working tree added only the drain checkers below and their make file,
+which sign-off does not read, so the benches were those of 2.0. Every draw
+passed both bars, and coverage was 100% of lines and 98.7% of branches on
+each.
+
+=======  ==========  ==========  ==========================================
+draw     all         control     survivors
+=======  ==========  ==========  ==========================================
+default  27 of 30    18 of 20    #1, #17, #32 (all), #91, #102 (control)
+seed 2   26 of 30    18 of 20    #7, #12, #21, #24 (all), #90, #103
+                                 (control)
+seed 3   27 of 30    18 of 20    #16, #26, #30 (all), #90, #108 (control)
+=======  ==========  ==========  ==========================================
+
+No survivor of the three draws can be shown at the ports by an input that
+the specification allows, so we added no test to the wake-up bench and did
+not draw again. Each has the reason below. To confirm the default draw's
+five, we built sign-off's mutant benches again with the port trace of the
+port comparison bound into the block, and ran every entry of both benches
+on each mutant and on the unmutated RTL. For all five, every clk and
+ring_clk edge of all 20 runs gave the same port values as the unmutated
+RTL.
+
+Default draw
+~~~~~~~~~~~~
+
+=======  =========================================  ============================================
+mutant   place and change                           why no run shows it
+=======  =========================================  ============================================
+#1       ``window_bank_port.sv``, bank 0:           ``a_read_q`` drives only ``a_read_enable``
+         ``a_read_next`` ignores halt and the       and ``read_pending``, both masked by
+         sweep                                      ``!halt``. The splat engine and the drain
+                                                    stop on ``halt_held``, one edge after
+                                                    ``halt``, so a read is requested only in
+                                                    the first cycle of halt, and halt lasts
+                                                    until a core reset clears both registers.
+                                                    No word is taken, and no read requested,
+                                                    before the sweep ends.
+#17      ``drain_clear_queue.sv``, bank 2:          The tag is used only with ``row_done``. A
+         ``queue_head[0]`` stuck at 1 in the        row puts exactly 40 words into each bank's
+         select of ``row_done_tag``                 queue, and the queue starts at entry 0
+                                                    after a reset, so a row's last clear is
+                                                    always in entry 3, whose bit 0 is 1
+                                                    already.
+#32      ``pixel_input.sv``: ``item_sof`` ignores   Sof and close travel together to P4 and
+         ``p0_close``                               the projector. The point output takes no
+                                                    close token, the splat engine counts a
+                                                    close token as a marker anyway, and its
+                                                    ``release_sof`` is ``token_sof &&
+                                                    !token_close``.
+#91      ``drain_engine.sv``: ``|read_stage2``      Redundant under the first drain invariant
+         stuck at 0 in ``busy``                     (below).
+#102     ``point_output.sv``: the halt branch       ``point_valid`` is cleared on halt either
+         sets ``skid_valid``                        way, every stage before P5 clears its valid
+                                                    flags on halt, and halt lasts until a core
+                                                    reset, which clears ``skid_valid``. Only
+                                                    ``advance`` and the point unit's busy
+                                                    change, which keeps the point gate open
+                                                    during BIST.
+=======  =========================================  ============================================
+
+Seeds 2 and 3
+~~~~~~~~~~~~~
+
+=======  =========================================  ============================================
+mutant   place and change                           why no run shows it
+=======  =========================================  ============================================
+2: #7    bank 3's ``a_read_next`` ignores halt      as #1 of the default draw
+         and the sweep
+2: #12   reciprocal stage 4 valid ignores halt      the next stage clears its valid on halt,
+                                                    which lasts until a core reset (the 1.1
+                                                    halt row)
+2: #21   core reset synchronizer, stage 1 stuck     as in 1.1: the core reset releases one edge
+         at 1                                       earlier, inside what the specification
+                                                    allows
+2: #24   ``core_in_reset`` inverted                 every unit gate stays open outside reset,
+                                                    as the ungated 1.3 logic runs. Sign-off
+                                                    starts a mutant run from all ones, so each
+                                                    core reset is an edge and the flops clear
+                                                    without a clock.
+2: #90   the drain's ``load_current`` ignores       the fill takes no entry under
+         halt                                       ``halt_held`` and ``rect_valid`` falls with
+                                                    halt, which lasts until a core reset
+2: #103  ``|entry_waiting`` stuck at 0 in the       redundant under the second drain invariant
+         drain's ``busy``                           (below)
+3: #16   reset copy's ``scan_mode`` bypass          acts with ``scan_mode`` high only, as in
+                                                    1.1
+3: #26   ``halt_held`` never reset                  it loads ``halt``, which the reset clears,
+                                                    on the first clk edge of a core reset, and
+                                                    a core reset spans at least eleven edges
+                                                    (as ``sweep_done`` in 1.3)
+3: #30   bank port A enabled in the port B BIST     as in 1.1
+         pass
+3: #90   ``sweep_done`` never reset                 as in 1.3
+3: #108  ``fetch_data`` never reset                 its input is ``fetch_access & ~redirect``,
+                                                    which the reset clears, so it clears on
+                                                    the first edge of a core reset, as #26
+=======  =========================================  ============================================
+
+The port traces of the seed draws' eleven survivors agree with the
+unmutated RTL on all 20 runs, except for #21 of seed 2. There 19 runs
+differ because ``depth_ready`` rises one edge earlier after each core
+reset (edge 259 instead of 260 after power-on in the ``idle`` run), and
+every run still passes.
+
+Drain invariants
+~~~~~~~~~~~~~~~~
+
+The drain's unit gate opens on ``drain_busy``, the OR of ``row_valid``,
+the engine's ``busy``, the fill's busy and the clear queues. Two terms of
+the engine's ``busy`` are covered by others in every state that a reset
+leads to, which is why #91 and #103 survive:
+
+- A bank's ``read_stage2`` implies its ``entry_reading`` or
+  ``entry_waiting``, as the 2.0 section argues.
+- Outside halt, a waiting entry implies ``alloc_active`` or a center pixel
+  in the fill. Once a row is allocated, only its last four words can still
+  wait, and the fill then holds a pixel of the same row as its center. The
+  center leaves only with the pixel after it or as the row's last column,
+  so it stays until the waiting word has been read. Halt clears the center
+  and lasts until a core reset.
+
+Both are checked by modules bound into ``drain_engine`` and
+``window_unit`` (``rev/low_power/tb/drain_invariant.sv``). The first is
+sampled on the drain's own clock, on whose edges alone its registers
+change, and the second on the free clock, so that edges with the gate
+closed count too. ``make lp-invariant`` builds the 2.0 bench and the
+wake-up bench with both bound and runs every entry of each,
+``make lp-invariant-regress`` runs the seed regression's randomized runs
+of the 2.0 bench over 300 seeds, and ``make lp-invariant-selftest`` shows
+each checker failing on a bad input and passing on the 2.0 RTL.
+
+======================================  =========  =============  =============
+count                                   2.0 bench  wake-up bench  regression
+======================================  =========  =============  =============
+runs, all passed                        12         8              3,000
+drain clock edges                       2,367,982  1,426,924      not counted
+bank edges with ``read_stage2``         830,133    675,899        not counted
+covered by ``entry_reading``            830,133    675,899
+covered by ``entry_waiting`` alone      0          0
+free clock edges with an entry waiting  914,593    760,159        not counted
+covered by ``alloc_active``             909,296    755,833
+covered by the fill's center alone      5,297      4,326
+under halt alone                        0          0
+covered by neither                      0          0              no run failed
+======================================  =========  =============  =============
+
+The regression is the seed regression's ten randomized runs of the 2.0
+bench over seeds 1 to 300, at 3 workers in 1,599 s. Its runs write no
+counts, and a run would fail on the checkers' ERROR lines.
+
+The self-test gives the first checker a copy of ``drain_engine.sv`` whose
+entries stop reading on ``read_stage1``, an edge early. Its idle run of
+the wake-up bench fails on the checker's message one edge before the
+design's own assertion fires. The second checker is given a copy of
+itself that does not accept the fill's center, and fails on bank 3
+waiting alone at row ends. This shows that the center is what covers the
+last words of a row, as argued. With the checkers as written, the same
+run passes.
+
+Bound checkers
+~~~~~~~~~~~~~~
+
+We also wrote checks of the four internal rules behind the default draw's
+survivors (no port A read registered under halt, the row-done tag equal to
+the head entry's tag on every edge, no close token with sof, no skid entry
+after halt), bound into ``window_bank_port``, ``drain_clear_queue``,
+``pixel_input`` and ``point_output`` from the wake-up bench. They passed
+every wake-up run on the 2.0 RTL, but a draw with them (the default draw,
+``--only coverage,mutants``) left the same five survivors: sign-off
+simulates each mutant in one flattened module, ``glasseye_ldc``, so a
+checker bound into a submodule is not built into the mutant runs. The
+checkers were taken out again. These survivors therefore stay without a
+test that kills them in sign-off's draw, which the plan of release 2.1
+asked for. They are answered by the reasons and port traces above.
+
+Not run
+~~~~~~~
+
+- No test was added to the wake-up bench and the draws were not run
+  again, because no survivor could be shown at the ports. The reasons
+  above are reasoning backed by the port traces, with no formal proof. The
+  port traces cover the benches' own runs and not every input that the
+  specification allows.
+- The invariants are checked on the runs above only. The regression covers
+  the 2.0 bench, not the wake-up bench's seeds.

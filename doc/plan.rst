@@ -592,7 +592,9 @@ one latency. Behind a unit gate it drives some leaf gates, and the subtrees
 behind them, from cells of drive 1 or 2, which made P5 and the fill output
 the last registers of ``clk`` in release 2.0. From release 2.1, each such
 cell below a leaf gate that sits under a unit gate is given drive 4 once the
-tree is built.
+tree is built, and the routed tree is evened out on extracted wires before
+the last ECO round, so that the registers of ``clk`` spread over at most
+0.22 ns at the slow corner.
 
 Power is judged at the typical corner in func mode, with the block's own
 extracted wires, on two windows. The workload is the bench's ``workload``

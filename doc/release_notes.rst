@@ -10,6 +10,79 @@ with its core clock gated. Each release is built from one commit, and the
 commits between that one and its tag change only records and documents
 unless said otherwise.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with its clock tree evened out, and it closes the
+clock skew goal that 2.0 left open (run record "Clock skew of the power
+revision"). The RTL, the bench, the floorplan, pins, grid and limits are
+those of 2.0. Two layout steps changed:
+
+- The clock tree stage gives drive 4 to every clock cell of drive 1 or 2
+  that drives a leaf gate under a unit gate or heads the subtree behind one
+  (35 cells). These had made P5 and the fill output the last registers of
+  ``clk``.
+- The detailed routing stage ends with the router's own repair of the
+  routed tree, on extracted wires and on the tree alone, before the ECO
+  round. It also made the root tree cheaper in idle.
+
+Two other attempts at the cause were made and reverted: P5's and the fill's
+output gates on the root clock (skew 0.242 ns, idle power 5.19 mW, over its
+target), and a copy of the point unit gate beside P5 (global routing
+overflowed). A second attempt at 1.1's antenna figures held every port cell
+to 1.1's master and place; 89 pins still differed and setup slack fell to
+0.006 ns, so the release is built without it. The integration notes list
+the 132 pins whose figures differ, 104 of them worse for the chip's check
+(integration notes, "Release 2.1").
+
+Release 2.1 (tag ``release-2.1``) is built from commit 46c381e; the commits
+after it change records and documents only. ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of it rebuilt 1.1, the two ECOs
+and 2.1 and ended SIGNOFF PASS on all four configurations (29, 30, 30 and 29
+checks), with every own check passing in the same run and the byte-for-byte
+abstract open as ``signoff/pending`` lists it. ``signoff run --release`` on the 2.1 configuration then passed (30
+checks, the record among them), and ``.ci/run``
+with an empty HOME passed on a clean clone of 46c381e. The figures below
+come from that run (run record "Release 2.1").
+
+=============================  ===============  ===============  ===============  ===============
+figure                         1.3              2.0              2.1              target
+=============================  ===============  ===============  ===============  ===============
+workload power (typical)       35.52 mW         30.40 mW         30.05 mW         34.0 mW at most
+idle power (typical, 17 us)    13.74 mW         4.94 mW          4.79 mW          5.0 mW at most
+ports against 1.3              --               identical        identical        identical
+setup WNS (slow)               +0.689 ns        +0.321 ns        +0.147 ns        met
+hold WNS (fast)                +0.0714 ns       +0.0620 ns       +0.0623 ns       met
+clock skew, ``clk`` (slow)     0.224 ns         0.295 ns         0.2146 ns        0.22 ns at most
+port skew, ``clk`` (slow)      0.097 ns         0.194 ns         0.086 ns         0.5 ns at most
+static IR drop                 0.17%            0.20%            0.20%            3% per rail
+synthesized cells              28,342           27,222           27,222           56,200 (limits)
+cell area                      582,116 um2      572,002 um2      572,494 um2      --
+wire length                    1,920,469 um     1,910,126 um     1,905,845 um     --
+throughput, latency            1.0, 6           1.0, 6           1.0, 6           1.0, 6
+LEF                            1.1's            1.1's but for    1.1's but for    1.1's byte for
+                                                antenna figures  antenna figures  byte (open)
+=============================  ===============  ===============  ===============  ===============
+
+Open and weak points:
+
+- The abstract is not 1.1's byte for byte: 132 of 153 pins carry other
+  antenna figures, 104 of them worse for the chip's antenna check, which
+  must be run again with the 2.1 LEF. This is the one item in
+  ``signoff/pending``.
+- The skew goal is met with 5 ps in hand (0.2146 ns against 0.22).
+- Setup slack fell from +0.321 to +0.147 ns, since the late branches'
+  registers now capture earlier.
+- Four mutants of the default draw (#1, #17, #32, #102) survive with no
+  test that kills them. No input within the specification shows them at
+  the ports, and checkers bound into submodules are not built into
+  sign-off's flattened mutant runs (run record "Mutants and coverage",
+  release 2.1). The drain's two redundant enable terms (#91, and seed 2's
+  #103) are checked as invariants over both benches and 3,000 seeded runs.
+- As for 2.0, a reset held from time zero is reasoned, not simulated, for
+  the gated units, and the seed comparison with 1.3 was not run again,
+  since the RTL did not change.
+
 Release 2.0
 -----------
 

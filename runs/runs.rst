@@ -355,3 +355,56 @@ figure.
      - --
      - --
      - Power revision layout
+   * - 2.1 attempt A: P5's data gates and the fill's output gates on the
+       root clock
+     - 9d027c6 (scratch patch)
+     - sign-off clocks, slack and power; idle 5.193 mW
+     - +0.511
+     - 0
+     - +0.085
+     - 0
+     - --
+     - --
+     - Clock skew of the power revision
+   * - 2.1 attempt B: a copy of the point unit gate beside P5
+     - 9d027c6 (scratch patch)
+     - global route (2 edges overflowed)
+     - --
+     - --
+     - --
+     - 2 edges
+     - --
+     - --
+     - Clock skew of the power revision
+   * - 2.1 attempt C: drive 4 behind cascaded leaf gates
+     - 11e189a
+     - sign-off clocks, slack and power; skew 0.269 ns, idle 4.945 mW
+     - +0.147
+     - 0
+     - +0.054
+     - 0
+     - --
+     - --
+     - Clock skew of the power revision
+   * - 2.1 attempt D: C with the routed tree repaired
+     - d52c4a0
+     - sign-off but mutants, coverage and record; skew 0.2146 ns, idle
+       4.787 mW
+     - +0.147
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 572,494
+     - Clock skew of the power revision
+   * - release 2.1: make signoff on a clean clone, four configurations
+     - 46c381e
+     - sign-off (PASS, all four; own checks passed; abstract bytes open);
+       --release on 2.1 PASS
+     - +0.147
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 572,494
+     - Release 2.1

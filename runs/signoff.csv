@@ -16,19 +16,19 @@ glasseye_ldc,timed_endpoints,40396
 glasseye_ldc,wire_length_um,1.87211e+06
 glasseye_ldc_low_power,bench_pixels_per_cycle,1
 glasseye_ldc_low_power,bench_point_latency_cycles,6
-glasseye_ldc_low_power,cell_area_um2,572002
+glasseye_ldc_low_power,cell_area_um2,572494
 glasseye_ldc_low_power,core_area_um2,2.55712e+06
 glasseye_ldc_low_power,die_area_um2,2.62606e+06
 glasseye_ldc_low_power,excepted_endpoints,390
 glasseye_ldc_low_power,exceptions,16
-glasseye_ldc_low_power,hold_slack_ns,0.061983
+glasseye_ldc_low_power,hold_slack_ns,0.062284
 glasseye_ldc_low_power,max_delays_ns,8.7
 glasseye_ldc_low_power,period_ns,8.7
-glasseye_ldc_low_power,power_mw,30.403
-glasseye_ldc_low_power,setup_slack_ns,0.321051
+glasseye_ldc_low_power,power_mw,30.0525
+glasseye_ldc_low_power,setup_slack_ns,0.146896
 glasseye_ldc_low_power,synth_cells,27222
 glasseye_ldc_low_power,timed_endpoints,40812
-glasseye_ldc_low_power,wire_length_um,1.91013e+06
+glasseye_ldc_low_power,wire_length_um,1.90584e+06
 glasseye_ldc_near_range,bench_pixels_per_cycle,1
 glasseye_ldc_near_range,bench_point_latency_cycles,6
 glasseye_ldc_near_range,cell_area_um2,582030

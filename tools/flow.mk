@@ -33,6 +33,7 @@ $(eval $(call layout_stage,2_floorplan,floorplan,flow/floorplan.tcl))
 $(eval $(call layout_stage,3_scan,scan,flow/scan_replace.tcl))
 $(eval $(call layout_stage,4_pdn,pdn,flow/pdn.tcl))
 $(eval $(call layout_stage,5_place,place,flow/place_global.tcl))
+$(eval $(call layout_stage,5_spare,spare,$(SPARE_SCRIPT)))
 $(eval $(call layout_stage,6_stitch,stitch,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,7_detail,detail,flow/place_detail.tcl))
 

@@ -5,8 +5,10 @@ SDC_MODE ?= func
 CTS_SCRIPT ?= flow/cts.tcl
 DROUTE_SCRIPT ?= flow/route_detail.tcl
 DROUTE_EXTRA ?=
+SPARE_SCRIPT ?=
+STITCH_FROM = $(if $(SPARE_SCRIPT),5_spare,5_place)
 
-export FLOW_DIR VIEWS_DIR SDC_FILE SDC_MODE
+export FLOW_DIR VIEWS_DIR SDC_FILE SDC_MODE STITCH_FROM
 
 # KIT VIEWS FOR THE GDS
 # The LEF views are those that the layout was built on.
@@ -37,7 +39,8 @@ floorplan_inputs := $(FLOW_DIR)/1_synth.v $(SDC_FILE) $(PIN_CONTRACT) flow/commo
 scan_inputs := $(FLOW_DIR)/2_floorplan.odb flow/common.tcl flow/scan_replace.tcl
 pdn_inputs := $(FLOW_DIR)/3_scan.odb flow/common.tcl flow/pdn.tcl
 place_inputs := $(FLOW_DIR)/4_pdn.odb $(SDC_FILE) flow/common.tcl flow/place_global.tcl
-stitch_inputs := $(FLOW_DIR)/5_place.odb $(SDC_FILE) flow/common.tcl flow/scan_stitch.tcl
+spare_inputs := $(FLOW_DIR)/5_place.odb $(SDC_FILE) flow/common.tcl $(SPARE_SCRIPT)
+stitch_inputs := $(FLOW_DIR)/$(STITCH_FROM).odb $(SDC_FILE) flow/common.tcl flow/scan_stitch.tcl
 detail_inputs := $(FLOW_DIR)/6_stitch.odb $(SDC_FILE) flow/common.tcl flow/place_detail.tcl
 ifneq ($(PORT_CELLS),)
 detail_inputs += $(PORT_CELLS) rev/low_power/port_cells.tcl
@@ -68,7 +71,7 @@ include $(wildcard regress.mk)
 .DEFAULT_GOAL := all
 
 # STAGES
-.PHONY: all synth floorplan scan pdn place stitch detail picture
+.PHONY: all synth floorplan scan pdn place spare stitch detail picture
 .PHONY: cts groute droute eco gds layout views routed-picture congestion-picture signoff
 all: detail picture
 synth: $(FLOW_DIR)/1_synth.v
@@ -76,6 +79,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 scan: $(FLOW_DIR)/3_scan.odb
 pdn: $(FLOW_DIR)/4_pdn.odb
 place: $(FLOW_DIR)/5_place.odb
+spare: $(FLOW_DIR)/5_spare.odb
 stitch: $(FLOW_DIR)/6_stitch.odb
 detail: $(FLOW_DIR)/7_detail.odb
 cts: $(FLOW_DIR)/8_cts.odb
@@ -144,7 +148,8 @@ $(VIEWS_DIR)/glasseye_ldc_%.spef: $(FLOW_DIR)/final.%.spef
 # Release 1.1 is signed off from build/flow, then the near-range ECO on its
 # routed database from build/eco/near_range, then the row-start ECO on that
 # one from build/eco/row_start, then the power revision's own layout from
-# build/low_power, each followed by the project's own checks. An own check
+# build/low_power, then the spare-cell layout from build/spare, each
+# followed by the project's own checks. An own check
 # that fails is a miss unless signoff/pending lists it.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
@@ -152,7 +157,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := $(SIGNOFF_OUT)/misses.txt
 OWN_CHECKS := $(shell grep -s -l '^own-checks:' ci.mk)
 
-signoff: layout views eco rs lp
+signoff: layout views eco rs lp sp
 	@test "$(FLOW_DIR)" = build/flow || { echo "sign-off reads build/flow, not $(FLOW_DIR)"; exit 1; }
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_MISSES)
 	signoff run signoff/glasseye_ldc.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc $(SIGNOFF_FLAGS) \
@@ -173,13 +178,17 @@ signoff: layout views eco rs lp
 	$(MAKE) --no-print-directory lp-own-checks LP_SIGNOFF_OUT=$(SIGNOFF_OUT) || echo lp-own-checks >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory lp-abstract-bytes || { grep -q '^lp-abstract-bytes ' signoff/pending \
 	    && echo "open: lp-abstract-bytes, listed in signoff/pending" || echo lp-abstract-bytes >> $(SIGNOFF_MISSES); }
+	signoff run signoff/glasseye_ldc_spare.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_spare \
+	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_spare" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory sp-own-checks || echo sp-own-checks >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed: $$(cat $(SIGNOFF_MISSES) | paste -sd,)"; exit 1; fi
 
 # FLOORPLAN CHECK
 # The check holds the pins to the contract, which the specification's pin
 # assignment table must state row for row.
 .PHONY: check-floorplan check-floorplan-selftest flow-ci
-FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --flow flow \
+FLOORPLAN_UTILIZATION ?= 53.0
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --flow flow --utilization $(FLOORPLAN_UTILIZATION) \
     --pins $(PIN_CONTRACT) --specification doc/plan.rst
 
 check-floorplan: $(FLOW_DIR)/6_stitch.odb

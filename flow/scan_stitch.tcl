@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $flow_dir/5_place.odb
+# A layout with spare cells stitches the placement that holds them.
+read_db $flow_dir/$::env(STITCH_FROM).odb
 read_timing_libraries
 read_constraints
 

@@ -11,7 +11,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # before the tree is built. The way from the root to the gate is then short
 # enough to absorb the subtree's delay. At a fifth of the way the tree came
 # out 0.35 ns later with 40 ps more skew. Leaf gates stay beside their
-# registers, where placement put them.
+# registers, where placement put them. Spare flops are left out of the
+# centroid, so that spare cells do not move the unit gates.
 set block [ord::get_db_block]
 
 proc gated_sinks {iterm} {
@@ -23,7 +24,7 @@ proc gated_sinks {iterm} {
         set inst [$load getInst]
         if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
             lappend sinks {*}[gated_sinks [$inst findITerm GCLK]]
-        } else {
+        } elseif {![string match spare_* [$inst getName]]} {
             lappend sinks $inst
         }
     }
@@ -63,7 +64,123 @@ detailed_placement
 # over 0.24 ns at sign-off instead of 0.29, but the free branches then carry
 # the delay buffers that match them to the gated ones, and idle power rose
 # from 4.94 to 5.13 mW (run record "Power revision layout").
+
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+
+# SPARE FLOPS ON THE TREE
+# Where no register shares a spare flop's cluster, the tree builder gives the
+# spare flops a branch of their own: four buffers that clocked a pair 9 ps
+# before every register of clk (run record "Spare cells"). Such spare flops
+# join the leaf net with room for them, below the same gate, whose register
+# lies nearest and within 100 um, and their branch is taken out.
+proc register_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+            lappend loads $inst
+        }
+    }
+    return $loads
+}
+
+proc input_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc leaf_nets {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend leaves {*}[leaf_nets [$output getNet]]
+                }
+            }
+        }
+    }
+    if {[llength [register_loads $net]]} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+set spare_reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set rehung 0
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+foreach gate $gates {
+    set leaves [lmap net [leaf_nets [[$gate findITerm GCLK] getNet]] {$net getName}]
+    foreach leaf_name $leaves {
+        set leaf [$block findNet $leaf_name]
+        if {$leaf eq "NULL"} {
+            continue
+        }
+        set spares [register_loads $leaf]
+        if {![llength $spares] || [llength [lsearch -all -inline -not -glob [lmap inst $spares {$inst getName}] spare_*]]} {
+            continue
+        }
+        lassign [[lindex $spares 0] getLocation] spare_x spare_y
+        set best NULL
+        set best_distance {}
+        foreach name $leaves {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || $name eq $leaf_name || [input_count $net] + [llength $spares] > 8} {
+                continue
+            }
+            foreach inst [register_loads $net] {
+                if {[string match spare_* [$inst getName]]} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+                if {$distance <= $spare_reach && ($best_distance eq "" || $distance < $best_distance)} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq "NULL"} {
+            puts "spare flops on $leaf_name keep their own branch: no leaf net with room within 100 um"
+            continue
+        }
+        foreach spare $spares {
+            [$spare findITerm CLK] disconnect
+            [$spare findITerm CLK] connect $best
+            incr rehung
+        }
+        set net $leaf
+        while {[input_count $net] == 0} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+                break
+            }
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            set net $input
+        }
+        puts [format "spare flops of %s moved to %s, %.1f um from its nearest register" $leaf_name \
+            [$best getName] [expr {$best_distance / 1000.0}]]
+    }
+}
+puts "spare flops moved off branches of their own: $rehung"
 
 # The tree builder can leave a clock of ten registers or fewer with no tree.
 foreach clock {clk ring_clk} {
@@ -180,6 +297,18 @@ check_constraints {}
 check_supplies
 check_clock_sinks
 check_scan_enable_tree
+
+# SPARE FLOPS
+# With the tree built and repaired and the chains stitched, spare flops are
+# kept from resizing and removal like the other spare cells.
+set held 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+puts "spare flops held: $held"
 
 estimate_parasitics -placement
 report_corner_timing cts

@@ -146,7 +146,7 @@ def main():
     summary = (f"pins compared {len(reference)}, pins differing {len(differing)}, pins worse {len(worse)} "
                f"({len(worse) - len(worse_by_figures)} by cumulative ratios alone)")
     with open(arguments.out, "w") as table:
-        table.write("pin\tdirection\tfigure\tlayer\t1.1\tnew\tworse\n")
+        table.write("pin\tdirection\tfigure\tlayer\treference\tnew\tworse\n")
         for row in rows:
             table.write("\t".join(row) + "\n")
         table.write(f"# {summary}\n")

@@ -5,13 +5,13 @@ CI_TIMEOUT ?= 1800
 CHECK_DEF  ?= $(FLOW_DIR)/6_stitch.def
 
 CI_STEPS := ci-model ci-cases ci-signoff eco-model eco-cases-check ci-eco-signoff ci-rs-signoff ci-lp-signoff \
-            flow-ci equivalence \
+            ci-sp-signoff flow-ci sp-flow-ci equivalence \
             ci-signoff-early \
             check-floorplan check-floorplan-selftest scan-shift xprop \
             equivalence-selftest scan-shift-selftest xprop-selftest
 
 .PHONY: ci own-checks ci-model ci-cases ci-signoff ci-eco-signoff ci-rs-signoff ci-lp-signoff ci-signoff-early check-floorplan-layout check-abstract-selftest
-.PHONY: check-bands-selftest
+.PHONY: check-bands-selftest ci-sp-signoff sp-flow-ci
 
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever the one before it gave, in a make of its own with
@@ -60,6 +60,17 @@ ci-rs-signoff: rs-sources
 ci-lp-signoff: lp-sources
 	signoff run signoff/glasseye_ldc_low_power.toml -j $(CI_THREADS) \
 	    --only lock,design,bench --out build/signoff-ci-lp
+
+# Release 2.2 shares the 2.0 RTL and bench, under its own configuration.
+ci-sp-signoff: lp-sources
+	signoff run signoff/glasseye_ldc_spare.toml -j $(CI_THREADS) \
+	    --only lock,design,bench --out build/signoff-ci-sp
+
+# The 2.2 layout through detailed placement: its floorplan and chains, the
+# spare grid and the report's self-test.
+sp-flow-ci: sp-place
+	$(MAKE) --no-print-directory $(SP_VARS) check-floorplan
+	$(MAKE) --no-print-directory sp-spare-placed sp-spare-report-selftest
 
 ci-signoff-early: $(FLOW_DIR)/7_detail.odb
 	signoff run signoff/glasseye_ldc.toml -j $(CI_THREADS) \

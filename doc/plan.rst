@@ -792,3 +792,309 @@ gap (run record "Metal5 mesh over the core").
 Via stacks two cuts wide carry a rail's few microamps between TopMetal1
 straps and block two vertical tracks on Metal2 and Metal4 each, where stacks
 as wide as the strap would block nine.
+
+Spare cells
+-----------
+
+Release 2.2 is release 2.1 with groups of spare cells spread over the
+standard-cell area, so that a later release can make a small functional
+change in the metal layers alone. The RTL, function, floorplan, pins, power
+grid, outline and locked limits are those of 2.1, and 2.2 changes no
+function. Every spare gate has its inputs tied and its output open, so it
+never switches.
+
+The group
+~~~~~~~~~
+
+Every group holds the same cells in three lines, one row each, named from
+west to east (all masters ``sg13g2_``):
+
+================  ==============  ====
+cells             master          line
+================  ==============  ====
+flop_0            sdfrbp_1        1
+tiehi_0           tiehi           1
+nand2_0, nand2_1  nand2_2         1
+tielo_0           tielo           1
+inv_0             inv_2           1
+flop_1            sdfrbp_1        2
+nor2_0, nor2_1    nor2_2          2
+tielo_1           tielo           2
+inv_1             inv_2           2
+and2_0            and2_2          2
+or2_0             or2_2           3
+mux2_0            mux2_2          3
+xor2_0            xor2_1          3
+tielo_2           tielo           3
+a21oi_0           a21oi_1         3
+o21ai_0           o21ai_1         3
+tielo_3           tielo           3
+buf_0             buf_4           3
+delay_0           dlygate4sd3_1   3
+================  ==============  ====
+
+The lines are 29.76, 30.72 and 28.80 um long, so a group of 21 cells takes
+89.28 um of row and 337.5 um2, in a box of 30.72 by 11.34 um.
+
+Every gate input is tied low, 27 inputs in all. The kit's fanout limit of 8
+asks for at least four tielo cells, and each one drives only cells of its
+own line, so a tie wire to cut is never longer than a line. The two flops'
+RESET_B are held inactive by the tiehi, which makes five ties.
+
+==============  =======  =====  ==================================
+tie net         driver   loads  inputs
+==============  =======  =====  ==================================
+``..._hi``      tiehi_0  2      RESET_B of flop_0 and flop_1
+``..._lo0``     tielo_0  5      nand2_0, nand2_1, inv_0
+``..._lo1``     tielo_1  7      nor2_0, nor2_1, inv_1, and2_0
+``..._lo2``     tielo_2  7      or2_0, mux2_0, xor2_0
+``..._lo3``     tielo_3  8      a21oi_0, o21ai_0, buf_0, delay_0
+==============  =======  =====  ==================================
+
+A spare flop takes D from its own Q (net ``..._flop_N_q``), its scan enable
+from ``scan_en`` and its clock from a gated net (see Clocks of the spare
+flops). Its SCD and Q join a scan chain of ``clk`` like any register's, and
+Q_N is open. In functional mode it only holds its value, so it switches only
+in scan shift. A group with no eligible clock net near it has no flops and
+no tiehi and holds 18 cells, which keep their places in the lines.
+
+The fixes
+~~~~~~~~~
+
+We sized the group from the fixes that this block can plausibly need after
+tape-out. Each of the four below is made from the cells of one group.
+
+(a) A register bit. A new bit k is placed in an unused upper bit of a
+register that ``bank_clk`` loads directly, such as ``displacement`` (0x01,
+bits 15:3) or ``bist_control`` (0x11, bits 15:4). A bit at an address of its
+own would need a full compare of the eight bits of ``reg_request_address``,
+which is more than a group holds. The group must be one whose flops hang on
+the net of ``u_registers.u_bank_clock_gate``.
+
+- ``flop_0`` holds the bit. Its D is cut from its own Q and joined to the
+  output of ``mux2_0``. Its RESET_B moves from the group's tiehi to the
+  register file's reset (``core_rst_n``), so the bit resets to 0. A bit
+  that must reset to 1 is stored inverted, through an inverter on the data
+  input, and read from Q_N.
+- ``mux2_0`` forms the load enable. A0 takes Q, A1 takes
+  ``reg_request_data[k]`` and S takes the write decode of the address
+  (``write_request`` and the compare of ``reg_request_address``). The
+  netlist holds that decode as one net, the select of the register's hold
+  gates. ``bank_clk`` runs on every request, so the mux must hold the bit
+  on every other access.
+- ``and2_0`` combines Q with the select that the read mux already uses for
+  the address, and ``or2_0`` joins the result to bit k of the read mux ahead
+  of the ``read_request`` term. The answer register (``reg_answer_data``)
+  then carries the bit through the answer FIFO to the ring node on a read,
+  and zero on a write, as the changed RTL does.
+- ``buf_0`` drives Q toward its use. The groups with flops on the bank net
+  stand near the register file, and the use may lie across the die.
+
+The second flop takes a second bit of the same field. Its load enable is
+made from ``nand2_0`` (S and the data), ``inv_0`` and ``nand2_1`` (S
+inverted and Q), and ``o21ai_0`` with both A inputs on ``nand2_1``, which
+closes the multiplexer as a NAND. Its read-back is ``a21oi_0`` (Q and the
+select, or the read mux bit) followed by ``inv_1``. A two-bit field thus
+takes 11 cells of one group.
+
+A new bit must be one that changes only by ring writes. An event bit needs
+the free clock, as status bit 6 did (design review, row E1), and no spare
+flop sits on it.
+
+(b) One more term in a valid or an enable. The net is cut at the pin of the
+cell that takes it and the new term is joined there, with ``and2_0`` for a
+term that qualifies the signal and ``or2_0`` for one that adds a source. A
+nand2 or nor2 with an inverter gives the same for a term or a result of the
+other polarity, because a nor2 of two inverted signals is their AND.
+``a21oi_0`` and ``o21ai_0`` add a term of two signals in one inverting cell,
+and an inverter restores the polarity where the taking pin needs it. A term
+in a unit's enable joins ahead of the unit gate's enable pin, and a term
+that wakes the unit must come from outside it (see Clock gating). A new
+valid flag inside a unit must be added to its unit's enable in the same
+way, so that the unit stays open while the flag is set.
+
+(c) A changed polarity. ``inv_0`` goes into the net at the taking pin. The
+second inverter lets one fix change both an input and the output of a
+term. ``xor2_0`` gives a polarity that a register bit chooses, with the net
+on A and the bit's Q on B.
+
+(d) A hold repair on a rerouted path. A metal change lengthens some nets and
+makes new short paths, and a short one can miss hold at the fast corner.
+``delay_0`` goes in series at the capture pin. At light load it adds about
+0.24 ns at the fast corner and 0.54 ns at the slow one, so it suits only a
+path with that much setup slack. ``buf_0`` drives a net that now runs out
+to the group and back, and keeps the old loads off a long new branch.
+
+The fixes set the mix. Fix (a) uses the two flops for a two-bit field, or
+for one bit and a one-edge stage, and its second bit takes both nand2 and
+both inverters. The nor2 pair gives fix (b) its AND and OR in the other
+polarity. Every other cell is used once by one fix, so a group holds one of
+each.
+
+Names
+~~~~~
+
+Every spare cell is named ``spare_XX_YY_CELL``, where XX is the tile column
+(00 to 10 from the west), YY the tile row (00 to 06 from the south) and
+CELL the name in the group table, as in ``spare_04_01_flop_0``,
+``spare_04_01_mux2_0`` and ``spare_04_01_tielo_2``. The tie nets are
+``spare_XX_YY_lo0`` to ``spare_XX_YY_lo3`` and ``spare_XX_YY_hi``, and a
+flop's output net is ``spare_XX_YY_flop_N_q``.
+
+Note that the fill stage has registers and a gate of its own whose names
+contain "spare" (``u_window.u_fill.spare_valid``, ``spare_data``,
+``spare_sof``, ``spare_eol`` and ``u_spare_gate``). They are not spare
+cells. A pattern for the spare cells must match from the start of the name
+(``spare_*``), and no other instance name starts with ``spare_``.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+Every logic cell must lie within 200 um (Manhattan) of a group centre, so
+that any fix reaches a group with short wires. The core (2,019.36 by
+1,266.30 um, rows from y = 11.34 um) is cut into tiles with one group each.
+The farthest point of a tile from its centre is half the tile's width plus
+half its height:
+
+=====  =====  ================  ==============  ======
+grid   tiles  tile (um)         farthest point  margin
+=====  =====  ================  ==============  ======
+9x5    45     224.37 x 253.26   238.8 um        none
+10x6   60     201.94 x 211.05   206.5 um        none
+11x6   66     183.58 x 211.05   197.3 um        2.7 um
+10x7   70     201.94 x 180.90   191.4 um        8.6 um
+11x7   77     183.58 x 180.90   182.2 um        17.8 um
+=====  =====  ================  ==============  ======
+
+We take 11 by 7. It leaves 17.8 um for the distance between a group and its
+tile's centre, where 10 by 7 leaves 8.6 um, which a group beside a fixed
+cell or a blockage can use up. Every tile that holds rows gets one group,
+69 of the 77. The other eight lie wholly in the keep-out or on RAMs.
+
+A group goes to the free sites nearest the centroid of its tile's rows:
+three adjacent rows, its origin on the site grid, and every site free of
+fixed cells and blockages. For a tile that the rows fill, the centroid is
+the tile's centre. Where RAMs take part of a tile, it moves toward the rows
+that remain. With the tile's centre as the target, the cells in the gap
+between the bank columns lay 203 um from a group.
+
+Two kinds of free site are kept from the groups. The soft blockages over
+the bank gap and the mouth of the interpolator channel count as taken, so
+the groups leave those channels to the router. So does a strip of 20 um in
+front of each RAM's pins. A group right below the pins of bank 3 overflowed
+one global routing edge, and a strip of 40 um closed the 60 um channel
+between the ray RAMs to the groups and left 392 cells there more than
+200 um from one.
+
+The rule does not follow from the grid where a group stands away from its
+tile's centre, so it is measured on the placed and the routed layout by the
+project's own distance check, over every standard cell but the spare cells,
+ties, antenna diodes and fill. On the routed 2.2 layout the largest
+distance is 185.7 um (run record "Spare cells").
+
+Sizes
+~~~~~
+
+The 2.2 layout holds 69 groups, 14 of them with flops, in 1,284 spare cells
+and 15,303 um2, 2.7% of release 2.1's cell area of 572,494 um2. If every
+group held flops, they would take 1,449 cells and 23,288 um2 (4.1%). A group
+without flops takes 192.3 um2.
+
+The spare cells raise the utilization of the placed netlist, as Floorplan
+defines it, from 52.8% to 53.4%. The outline stays 2.1's, so the 2.2
+floorplan check holds the placed layout to 54.0% in place of the 53% that
+sized the outline.
+
+Clocks of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop hangs only on the net of a unit gate (``u_point_gate``,
+``u_column_gate``, ``u_splat_gate``, ``u_drain_gate``, ``u_bist_gate``) or
+of the register file's own gate (``u_registers.u_bank_clock_gate``), and
+never below a leaf gate. A leaf gate opens only for its own register
+group's load, so a flop below it could hold nothing with a load enable of
+its own. On a unit or bank net the group's mux2 forms any load enable.
+
+A group's flops go on the net whose nearest sink (a register or a leaf
+gate) lies nearest the group, and only if that sink is within 50 um. The
+tree builder can then serve the flop from the leaves that already drive
+that neighbourhood, and not from a branch of its own. The registers of P5
+(``u_point_path.u_point_output.*``) and of the fill
+(``u_window.u_fill.*``) never count as the nearest sink. They are the last
+registers of ``clk``, and 2.1 met the skew goal of 0.22 ns by 5.4 ps, so
+no spare flop may load their branches. Every spare flop sits behind a unit
+gate or the bank gate, so none is clocked in the idle window once the units
+have closed, and no request reaches the bank there.
+
+In the routed 2.2 layout:
+
+===================================  =====================================  =====
+gate of the net                      groups                                 flops
+===================================  =====================================  =====
+``u_point_gate``                     03_02                                  2
+``u_column_gate``                    01_02                                  2
+``u_splat_gate``                     04_01, 04_04, 06_03, 07_03, 07_04,     12
+                                     07_05
+``u_drain_gate``                     03_03, 04_03, 05_03, 05_04             8
+``u_bist_gate``                      01_04                                  2
+``u_registers.u_bank_clock_gate``    01_03                                  2
+===================================  =====================================  =====
+
+No spare flop sits on the root clock, on ``ring_clk``, below a leaf gate or
+in P5 and the fill. A change that needs a register there, or in a unit
+whose flop groups are out of reach, cannot be made with these spares.
+
+In the flow
+~~~~~~~~~~~
+
+The groups are inserted after global placement and before scan stitching,
+so the flops are stitched by location like any register and detailed
+placement legalizes the other cells around the groups. Every spare cell is
+fixed in place at insertion. The gates, the ties and the tie nets are also
+kept from resizing, removal and buffering from then on. The flops are held
+in the same way only at the end of the clock tree stage, after the tree, its
+repair and the stitching, because the tree builder stops on a dont_touch
+flop. The flops are left out of the centroid that places each unit gate
+(see Clock gating), so the unit gates stand where they would without them.
+Where no register shares a spare flop's cluster, the tree builder gives the
+spare flops a branch of their own, and the first 2.2 run clocked such a pair
+9 ps before every register of ``clk``. The clock tree stage therefore moves
+the spare flops of a leaf net that drives spare flops alone onto the leaf
+net below the same gate, with room for them, whose nearest register lies
+nearest and within 100 um, and takes their branch out. In the 2.2 layout
+the seven chains of ``clk`` hold 608 or 609 flops each, and ``scan_en``
+reaches the spare flops through its buffer tree.
+
+Every spare gate output is constant and unloaded, and the spare flops are
+registers that the RTL lacks. Sign-off's structure, equivalence and RTL
+checks accept both with no entry of the configuration, on the placed and on
+the routed layout (run record "Spare cells").
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A change with the spares starts from the routed 2.2 layout and keeps every
+base layer. No cell is added, removed, moved or resized, and the layout's
+own repair steps are not run, since they would add or resize cells.
+
+1. The change is written in the RTL, which is resynthesized as the
+   reference for equivalence.
+2. The groups within 200 um of the logic to change are chosen. A new
+   register needs a group whose flops are on the right net (see Clocks of
+   the spare flops).
+3. For every spare input used, the wire from its tie is cut. The tie stays
+   for the inputs still on it, and an unused input of a used cell stays
+   tied.
+4. Inputs and outputs are connected in metal. Where a spare cell goes into
+   an existing net, the net is cut at the taking pin first.
+5. A new register bit's flop stays on its clock net and keeps its scan
+   connection (SCD, SCE and its Q to the next flop of the chain), so the
+   clock tree and the chain list stay as built. Only its D and RESET_B
+   move.
+6. The change is judged by sign-off's frozen check against the routed 2.2
+   layout, with ``base_layers``, ``pins`` and ``outline`` kept and the spare
+   cells excepted by name (``spare_*``), by its equivalence check against
+   the resynthesized RTL, and by every limit of the release.
+7. Clock skew (``clock_skew_ns``) and hold at the fast corner are checked
+   again. The new wires change the loads near the tree and the delays of
+   the paths that they touch, and 2.2 leaves 2.5 ps of skew margin.

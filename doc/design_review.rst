@@ -587,3 +587,79 @@ any run. The attempts and their figures are in the run record
        equivalent under it.
      - ``make lp-invariant`` and ``make lp-invariant-regress``; the mutant
        record "Release 2.1"
+
+Design review of release 2.2
+----------------------------
+
+Release 2.2 adds spare cell groups to release 2.1 (specification, "Spare
+cells"). Rows T1 to T5 are the findings on its plan, each fixed in the
+specification and the layout steps. The figures of the runs and checks
+named here are in the run record "Spare cells".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Spare flops held (dont_touch) from insertion on, like the other
+       spare cells. The tree builder stops on a dont_touch flop, so the
+       layout does not get past the clock tree stage.
+     - serious
+     - Gates, ties and tie nets are held at insertion. The flops are held
+       only at the end of the clock tree stage, after the tree, its repair
+       and the stitching.
+     - the 2.2 layout, routed with all 28 spare flops clocked and held
+       (run record "Spare cells")
+   * - T2
+     - Spare flops kept out of scan fail the flow's own checks in every
+       form. A tied scan enable fails the scan enable tree check, a flop
+       left out of the chains fails the floorplan check's chain list, and
+       spares inserted after stitching are left out of the chains in the
+       same way.
+     - serious
+     - The spares are inserted after global placement and before scan
+       stitching. The spare flops take SE from ``scan_en`` and are stitched
+       into the chains of ``clk`` like any register.
+     - the floorplan and scan check on the 2.2 layout (0 misses); the scan
+       shift simulation through all eight chains of the 2.2 layout (0
+       misses)
+   * - T3
+     - Spare flops placed on the grid and clocked from whatever net lies
+       near. 2.1 meets the skew goal by 5.4 ps and the idle limit by
+       0.21 mW. Flops on the root clock are clocked all through the idle
+       window, flops far from their net's sinks need branches of their own,
+       flops near P5 or the fill make the latest branches later, and flops
+       counted in the centroid move the unit gates.
+     - serious
+     - A flop hangs only on a gated net whose nearest sink lies within
+       about 50 um of its group, never counting P5 or the fill, and it is
+       left out of the centroid that places the unit gates.
+     - sign-off's ``clock_skew_ns`` (0.2175 ns); the idle power script
+       (4.760 mW); the clock arrivals of the spare flops, inside the other
+       registers' spread (run record "Spare cells")
+   * - T4
+     - 40 to 45 groups cannot meet the 200 um rule. Even 45 groups spread
+       evenly (9 by 5 tiles) leave points of the core 238.8 um from the
+       nearest group centre.
+     - serious
+     - 11 by 7 tiles, 182.2 um from centre to corner, and one group in
+       every tile that holds rows (69 groups), at the free sites nearest
+       the centroid of the tile's rows.
+     - the project's own distance check on the placed and routed 2.2
+       layout (185.7 um at most; run record "Spare cells")
+   * - T5
+     - A spare flop below a leaf gate cannot serve a new register. The leaf
+       gate opens only for the load of its own register group, so the flop
+       can take no write decode of its own.
+     - serious
+     - Spare flops hang only on the nets of the unit gates and of the
+       register file's own gate, where the group's mux2 forms the load
+       enable.
+     - the worked fixes (specification, "Spare cells"); the clock check of
+       the spare report (28 flops on the six allowed gates, none below a
+       leaf gate)

@@ -408,3 +408,54 @@ figure.
      - 0
      - 572,494
      - Release 2.1
+   * - 2.2 run 1: groups at the tiles' centres
+     - before 23aac14 (not committed)
+     - global route (1 edge overflowed)
+     - --
+     - --
+     - --
+     - 1 edge
+     - --
+     - --
+     - Spare cells
+   * - 2.2 run 2: 40 um strips before the RAM pins
+     - before 23aac14 (not committed)
+     - sign-off clocks and slack; skew 0.2254 ns, idle 4.632 mW
+     - +0.109
+     - 0
+     - +0.067
+     - 0
+     - --
+     - --
+     - Spare cells
+   * - 2.2 run 3: run 2 with spare-only leaves moved
+     - before 23aac14 (not committed)
+     - sign-off clocks and slack; skew 0.1946 ns; 392 cells over 200 um
+     - +0.352
+     - 0
+     - +0.065
+     - 0
+     - --
+     - --
+     - Spare cells
+   * - 2.2 run 4: 20 um strips
+     - before 23aac14 (not committed)
+     - routed; 2 cells over 200 um (203.1 um)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - Spare cells
+   * - 2.2 run 5: groups at the centroid of each tile's rows
+     - 23aac14
+     - sign-off (29 of 30, record not yet written); skew 0.2175 ns, idle
+       4.760 mW
+     - +0.411
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 594,590
+     - Spare cells

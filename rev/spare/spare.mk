@@ -9,7 +9,9 @@ SP_SCRIPT := rev/spare/spare_cells.tcl
 
 # The spare cells raise the placed utilization by 0.6 points over the 53%
 # that sized the outline, which stays 2.1's (specification, "Spare cells").
-SP_VARS = $(LP_VARS) FLOW_DIR=$(SP_FLOW) VIEWS_DIR=$(SP_VIEWS) SPARE_SCRIPT=$(SP_SCRIPT) FLOORPLAN_UTILIZATION=54.0
+SP_DROUTE_SCRIPT ?= rev/low_power/route_detail.tcl
+SP_VARS = $(LP_VARS) FLOW_DIR=$(SP_FLOW) VIEWS_DIR=$(SP_VIEWS) SPARE_SCRIPT=$(SP_SCRIPT) FLOORPLAN_UTILIZATION=54.0 \
+    DROUTE_SCRIPT=$(SP_DROUTE_SCRIPT)
 
 .PHONY: sp sp-place sp-layout sp-views
 sp-place: lp-sources
@@ -72,3 +74,9 @@ sp-antenna-notes: sp-antenna-compare
 sp-picture: sp-place
 	python3 scripts/spare_picture.py --def $(SP_FLOW)/7_detail.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	    --out $(SP_FLOW)/spare_cells.png
+
+# Clock insertion and interface slack of the 2.2 layout, for the
+# integration notes.
+.PHONY: sp-interface
+sp-interface: sp-views
+	$(MAKE) --no-print-directory $(sp_check_vars) clock-insertion interface-slack

@@ -13,7 +13,7 @@ module drain_invariant (
 
     // COUNTS
     // Bank edges with read_stage2 set, by the entry flag that covers them. They are added to the
-    // file named by +drain_counts=, so that the log still ends in the bench's verdict.
+    // file named by +invariant_counts=, so that the log still ends in the bench's verdict.
     longint  edges;
     longint  stage2_edges;
     longint  reading_edges;
@@ -62,7 +62,7 @@ module drain_invariant (
         string path;
         int    file;
 
-        if ($value$plusargs("drain_counts=%s", path)) begin
+        if ($value$plusargs("invariant_counts=%s", path)) begin
             file = $fopen(path, "a");
             $fdisplay(file, "stage2 %0d %0d %0d %0d %0d", edges, stage2_edges, reading_edges, waiting_edges, violations);
             $fclose(file);
@@ -140,7 +140,7 @@ module drain_waiting_invariant (
         string path;
         int    file;
 
-        if ($value$plusargs("drain_counts=%s", path)) begin
+        if ($value$plusargs("invariant_counts=%s", path)) begin
             file = $fopen(path, "a");
             $fdisplay(file, "waiting %0d %0d %0d %0d %0d %0d", edges, waiting_edges, alloc_edges, center_edges, halt_edges,
                       violations);

@@ -195,14 +195,14 @@ seed 2   26 of 30    18 of 20    #7, #12, #21, #24 (all), #90, #103
 seed 3   27 of 30    18 of 20    #16, #26, #30 (all), #90, #108 (control)
 =======  ==========  ==========  ==========================================
 
-No survivor of the three draws can be shown at the ports by an input that
-the specification allows, so we added no test to the wake-up bench and did
-not draw again. Each has the reason below. To confirm the default draw's
-five, we built sign-off's mutant benches again with the port trace of the
-port comparison bound into the block, and ran every entry of both benches
-on each mutant and on the unmutated RTL. For all five, every clk and
-ring_clk edge of all 20 runs gave the same port values as the unmutated
-RTL.
+By reasoning, no survivor of the three draws can be shown at the ports by
+an input that the specification allows, so we added no test to the wake-up
+bench and did not draw again. Each has the reason below. To confirm the
+default draw's five, we built sign-off's mutant benches again with the port
+trace of the port comparison bound into the block, and ran every entry of
+both benches on each mutant and on the unmutated RTL. For all five, every
+clk and ring_clk edge of all 20 runs gave the same port values as the
+unmutated RTL.
 
 Default draw
 ~~~~~~~~~~~~
@@ -361,9 +361,263 @@ Not run
 ~~~~~~~
 
 - No test was added to the wake-up bench and the draws were not run
-  again, because no survivor could be shown at the ports. The reasons
-  above are reasoning backed by the port traces, with no formal proof. The
-  port traces cover the benches' own runs and not every input that the
-  specification allows.
+  again, because by reasoning no survivor could be shown at the ports. The
+  reasons above are reasoning backed by the port traces, with no formal
+  proof. The port traces cover the benches' own runs and not every input
+  that the specification allows.
 - The invariants are checked on the runs above only. The regression covers
   the 2.0 bench, not the wake-up bench's seeds.
+
+Release 2.2
+-----------
+
+Release 2.2 has the RTL of 2.1, the 2.0 RTL as ``make lp-sources`` builds
+it, so sign-off's three draws are those of 2.1 and were not run again. Their
+figures stand, and sign-off still counts all sixteen survivors as
+survivors. For this release we went back over the survivors that 2.1
+answered by reasoning and asked of each reason whether it is a rule of the
+RTL that holds in every state a reset leads to. Where it is, the rule is
+now a checker bound into the module where it lives, beside the two drain
+invariants of 2.1.
+
+The sentence of the 2.1 section that no survivor can be shown at the ports
+by an input that the specification allows is reasoning. It rests on the
+reasons in the 2.1 tables and on the port traces of the benches' 20 runs,
+and no proof covers every allowed input. This section narrows it: eleven
+survivors are equivalent under an invariant that held on every run below,
+and five stay survivors. For the eleven, the invariant is checked by
+simulation and the step from it to the equivalence is by reasoning from the
+RTL.
+
+Invariants
+~~~~~~~~~~
+
+===  ============================================================  =====================  ===========
+no.  rule                                                          bound into             sampled on
+===  ============================================================  =====================  ===========
+1    a bank's ``read_stage2`` implies its ``entry_reading`` or     ``drain_engine``       drain clock
+     ``entry_waiting``
+2    outside halt, a waiting entry implies ``alloc_active`` or a   ``window_unit``        free clock
+     center pixel in the fill
+3    a row's last clear leaves its clear queue from entry 3        ``drain_clear_queue``  drain clock
+4    no port A read is requested during the sweep, and under halt  ``window_bank_port``   free clock
+     only in its first cycle
+5    halt never falls between two core resets                      ``glasseye_ldc``       free clock
+6    from the second edge of halt on, the point unit holds         ``point_path``         free clock
+     nothing (``point_busy`` low)
+7    a core reset ends exactly two clk edges after ``rst_n`` is    ``glasseye_ldc``       free clock
+     released, and at those edges ``traffic_halt`` and the inputs
+     of ``sweep_done`` and ``fetch_data`` are low
+===  ============================================================  =====================  ===========
+
+Invariants 1 and 2 are those of the 2.1 section. The others come from the
+RTL as follows:
+
+- 3: A row is 160 words that cycle through the four banks, so each clear
+  queue takes exactly 40 words of a row and clears them in order. A queue
+  starts at entry 0 after a reset, and a halt, which stops the clears,
+  lasts until a core reset, so a row's 40th clear is always in entry 3.
+- 4: The splat engine and the drain stop on ``halt_held``, one edge after
+  ``halt``, so a request can still come in the first cycle of halt. No
+  pixel is taken before ``window_ready``, which rises after the sweep, so
+  neither has work during the sweep.
+- 5: ``traffic_halt`` rises when BIST starts, and the BIST controller
+  leaves its DONE state only through a core reset.
+- 6: Every stage from P0 to P5, the converter, the projector and the
+  reciprocal clear their valid flags on halt, and with no valid flag no
+  stage loads again.
+- 7: The core reset synchronizer releases on the second clk edge after the
+  pin, whatever the length of the pin's pulse, with ``scan_mode`` low. The
+  three inputs are functions of reset registers alone, so that part holds
+  by construction, and the two edges are what carries weight.
+
+The checkers are in ``rev/low_power/tb/survivor_invariant.sv``. Rules 3
+and 4 are checked in each of the four banks. Rule 3 is sampled on the
+drain's clock, on whose edges alone ``row_done`` loads, and rules 4 to 7
+on the free clock, so that edges with a unit gate closed count too. That
+matters for #102, whose mutant keeps the point gate open. The
+point clock edges under halt, where the halt branch of the point output
+runs, are counted apart. ``make lp-invariant``, ``make
+lp-invariant-regress`` and ``make lp-invariant-selftest`` now build and
+check all seven invariants.
+
+=================================================  ==========  =============  ===========
+count                                              2.0 bench   wake-up bench  regression
+=================================================  ==========  =============  ===========
+runs, all passed                                   12          8              3,000
+1: bank edges with ``read_stage2``                 830,133     675,899        not counted
+1: covered by ``entry_waiting`` alone, by neither  0, 0        0, 0
+2: free clock edges with an entry waiting          914,593     760,159
+2: covered by the fill's center alone              5,297       4,326
+2: covered by neither                              0           0
+3: drain clock edges, four queues                  9,471,928   5,707,696
+3: last clears of a row                            20,748      16,892
+3: edges where the odd entry holds another tag     55,987      51,231
+3: last clears outside entry 3                     0           0
+4: free clock edges in the sweep, four ports       40,360      15,360
+4: free clock edges under halt, four ports         164,580     164,508
+4: requests in the first cycle of halt             0           1
+4: requests in the sweep or later in halt          0           0
+5: halts                                           2           2
+5: falls between two core resets                   0           0
+6: edges after the first edge of halt              41,143      41,125
+6: halts begun with the point unit busy            1           1
+6: halts begun with a skid entry                   0           0
+6: point clock edges under halt                    1           1
+6: edges with the point unit busy                  0           0
+7: core resets                                     43          16
+7: clk edges after the pin's release               86          32
+7: faults                                          0           0              no run failed
+=================================================  ==========  =============  ===========
+
+"Another tag" counts the edges where a select with bit 0 forced high, as
+in #17, would give ``row_done_tag`` another value than the RTL's. Every one
+of them is without ``row_done``. The regression is the seed regression's
+ten randomized runs of the 2.0 bench over seeds 1 to 300, at 4 workers in
+1,247 s, with all seven checkers built in.
+
+A first regression with invariant 7 checked at every clk edge of a reset
+failed 40 runs on the first edge after power-on, and we stopped it. There
+``traffic_halt`` still held its random start value, because in simulation
+an asynchronous reset that is low from time zero acts only when the flop's
+clock runs. The checker now looks at the two edges after the pin's release
+alone, which are the edges that the argument needs.
+
+The self-test makes every checker fail a run of the wake-up bench on its
+own message and then passes that run on the 2.0 RTL:
+
+==============================================  ===============  ========================================
+bad input                                       run              result
+==============================================  ===============  ========================================
+clear queue that starts at entry 1 (head and    ``idle``         last clears in entry 0, the bench passes
+tail)
+copy of the checkers that also refuses a        ``bist_closed``  the one such request of the run, the
+request in the first cycle of halt                               bench passes
+BIST controller that returns to IDLE and drops  ``bist_closed``  halt falls, then the bench fails
+halt when it is done
+point output with mutant #102 (the halt branch  ``bist_closed``  20,563 edges with a skid entry under
+sets ``skid_valid``)                                             halt, the bench passes
+reset synchronizer that releases one edge       ``idle``         one edge at the power-on reset, the
+after the pin, as seed 2's #21                                   bench passes
+sweep whose count resets to 239                 ``idle``         ``sweep_done``'s input high at both
+                                                                 edges, then the bench fails
+==============================================  ===============  ========================================
+
+No small change of the RTL makes the splat engine or the drain request a
+read after the first cycle of halt: a drain that issues under halt has no
+waiting entry at the halt of either BIST run. Rule 4 is therefore shown to
+fail with a bad copy of the checker, as rule 2 was in 2.1.
+
+Survivors
+~~~~~~~~~
+
+=======  ================================================  ==========================================
+draw     mutant                                            record
+=======  ================================================  ==========================================
+default  #1, bank 0's ``a_read_next`` ignores halt and     equivalent under invariants 4 and 5
+         the sweep
+default  #17, ``queue_head[0]`` stuck at 1 in the select   equivalent under invariant 3
+         of ``row_done_tag``
+default  #32, ``item_sof`` ignores ``p0_close``            survivor, no invariant (below)
+default  #91, ``|read_stage2`` stuck at 0 in ``busy``      equivalent under invariant 1
+default  #102, the halt branch sets ``skid_valid``         equivalent under invariants 5 and 6
+seed 2   #7, bank 3's ``a_read_next`` as #1                equivalent under invariants 4 and 5
+seed 2   #12, reciprocal stage 4 valid ignores halt        equivalent under invariants 5 and 6
+seed 2   #21, core reset synchronizer stage 1 stuck at 1   survivor, shown at the ports (below)
+seed 2   #24, ``core_in_reset`` inverted                   survivor, no invariant (below)
+seed 2   #90, the drain's ``load_current`` ignores halt    equivalent under invariant 5
+seed 2   #103, ``|entry_waiting`` stuck at 0 in ``busy``   equivalent under invariant 2
+seed 3   #16, reset copy's ``scan_mode`` bypass            survivor, no invariant (below)
+seed 3   #26, ``halt_held`` never reset                    equivalent under invariant 7
+seed 3   #30, bank port A enabled in the port B BIST pass  survivor, no invariant (below)
+seed 3   #90, ``sweep_done`` never reset                   equivalent under invariant 7
+seed 3   #108, ``fetch_data`` never reset                  equivalent under invariant 7
+=======  ================================================  ==========================================
+
+From the invariants to the equivalences, by reasoning:
+
+- #1 and #7: The mutant's ``a_read_q`` differs from the RTL's only after
+  an edge with a request under halt or in the sweep. By invariant 4 that
+  edge is in the first cycle of halt, and by invariant 5 halt then stays
+  high until the core reset that clears ``a_read_q``. The register is read
+  only through ``a_read_enable`` and ``read_pending``, both masked by
+  ``!halt``.
+- #17: ``row_done_tag`` is read only with ``row_done``, which follows the
+  clear of a row's last word. By invariant 3 that clear is from entry 3,
+  whose select has bit 0 set already.
+- #102: The mutant's ``skid_valid`` differs from the RTL's from the first
+  point clock edge of halt, if the unit was busy, to the next core reset
+  (invariant 5). By
+  invariant 6 nothing else in the point unit is valid in that time, so a
+  low ``advance`` and a full skid entry decide nothing: no stage loads and
+  ``point_valid`` stays low. Only ``point_busy`` differs, and it drives the
+  point gate alone. The self-test above shows the bound checker failing on
+  this mutant while the bench passes.
+- #12: Stage 3 is cleared on the first edge of halt, so the mutant's stage
+  4 holds a valid for one cycle at most. Stage 5 takes it only outside
+  halt, so that valid and the data that stage 5 loads with it reach no
+  output before the core reset that ends the halt (invariants 5 and 6).
+- #90 of seed 2: Under ``halt_held`` the fill takes no entry, so the
+  mutant can load the drain's head word once more. Reads, clears and row
+  takes are masked by halt in the drain, the fill emits nothing and
+  ``rect_valid`` falls with halt, so the changed drain state stays inside
+  until the core reset that ends the halt (invariant 5) clears it.
+- #26, #90 of seed 3 and #108: Sign-off's mutant takes the reset pin off
+  the flop, which is on the free clock and goes on loading its D input.
+  By invariant 7 every core reset ends with two clk edges at which that
+  input is low, so the flop is cleared when the reset ends, with any pulse
+  on ``rst_n``. This replaces the 100 ns argument of the 1.3 and 2.1
+  sections, which rested on the reset length that the specification
+  asks for. Before those edges, the stale value reaches only registers that
+  are held in reset.
+
+The five left, with what was run:
+
+- #32: The rule named for it in 2.1, that no close token carries sof, is
+  false inside P0. ``p0_close`` and ``p0_sof`` load together from the same
+  early sof pixel, so every close token has ``p0_sof`` set and the mutant
+  sends sof with each one. The 2.1 checker tested ``item_sof`` with
+  ``item_close``, which the unmutated RTL keeps apart by construction. What
+  hides the mutant is wiring: every reader of the sof bit also reads close.
+  The point output takes no close token, the splat engine's marker ORs sof
+  with close, its ``release_sof`` is ``token_sof && !token_close`` and its
+  row limit looks at close first. This is a property of the logic, not of
+  its state, so no checker was written. It is by reasoning, with the 2.1
+  port traces (all 20 runs the same as the unmutated RTL) as the only run.
+- #21 of seed 2: ``depth_ready`` rises one edge earlier after each core
+  reset, which 19 of the 2.1 port traces show. The function stays inside
+  the specification and every run passes. Invariant 7 fails on this
+  change, which the self-test uses.
+- #24 of seed 2: the reason rests on the unit gates being open outside
+  reset, as in the ungated 1.3 logic, and on sign-off starting each run
+  from all ones. Neither is a rule of the RTL's state. 2.1 port traces only.
+- #16 of seed 3: acts with ``scan_mode`` high only, which the functional
+  runs never set (as in 1.1). 2.1 port traces only.
+- #30 of seed 3: the idle port A repeats the operations of port B during
+  the BIST's port B pass, which the RAM model and the BIST result do not
+  show (as in 1.1). That is a property of the RAM, not a state rule. 2.1
+  port traces only.
+
+Sign-off
+~~~~~~~~
+
+The checkers are not in the design file that sign-off reads, and sign-off
+simulates each mutant in one flattened module, ``glasseye_ldc``, so they
+kill no mutant in its draws, as the 2.1 section found. Sign-off's figures
+and its list of survivors are those of 2.1. The invariants answer the
+survivors in this record only.
+
+Not run
+~~~~~~~
+
+- The draws were not run again, since the RTL is 2.1's.
+- Halt occurs twice in each bench, in its two BIST runs. No halt begins
+  with a skid entry, so the case of #102 with a full skid entry at halt is
+  not reached, and the point output's halt branch runs on one point clock
+  edge in each bench. A request in the first cycle of halt occurs once, in
+  the wake-up bench.
+- The seed regression covers the 2.0 bench's randomized runs, not the
+  wake-up bench's seeds, and its runs write no counts.
+- The invariants are checked by simulation on the runs above, with no
+  formal proof, and the steps from the invariants to the equivalences and
+  the reasons for #32 are by reasoning.

@@ -59,3 +59,18 @@ glasseye_ldc_row_start,setup_slack_ns,0.688542
 glasseye_ldc_row_start,synth_cells,28342
 glasseye_ldc_row_start,timed_endpoints,40668
 glasseye_ldc_row_start,wire_length_um,1.92047e+06
+glasseye_ldc_spare,bench_pixels_per_cycle,1
+glasseye_ldc_spare,bench_point_latency_cycles,6
+glasseye_ldc_spare,cell_area_um2,594590
+glasseye_ldc_spare,core_area_um2,2.55712e+06
+glasseye_ldc_spare,die_area_um2,2.62606e+06
+glasseye_ldc_spare,excepted_endpoints,390
+glasseye_ldc_spare,exceptions,16
+glasseye_ldc_spare,hold_slack_ns,0.03668
+glasseye_ldc_spare,max_delays_ns,8.7
+glasseye_ldc_spare,period_ns,8.7
+glasseye_ldc_spare,power_mw,30.8374
+glasseye_ldc_spare,setup_slack_ns,0.411158
+glasseye_ldc_spare,synth_cells,27222
+glasseye_ldc_spare,timed_endpoints,40980
+glasseye_ldc_spare,wire_length_um,1.91295e+06

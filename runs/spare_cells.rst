@@ -136,6 +136,31 @@ largest distance, logic cell to flop   704.7 um
 free sites                             547,152 of 874,858 (62.5%)
 =====================================  =================================
 
+Against 2.1
+-----------
+
+===========================  ===============  ===============
+figure                       2.1              2.2 (run 5)
+===========================  ===============  ===============
+clock skew, ``clk`` (slow)   0.2146 ns        0.2175 ns
+idle power (typical)         4.787 mW         4.760 mW
+workload power (typical)     30.05 mW         30.84 mW
+setup WNS (slow)             +0.147 ns        +0.411 ns
+hold WNS (fast)              +0.062 ns        +0.037 ns
+static IR drop, worst rail   0.20%            0.21%
+utilization (sign-off)       51.50%           52.36%
+utilization (floorplan       52.8%            53.4%
+check, placed)
+cell area                    572,494 um2      594,590 um2
+wire length                  1,905,845 um     1,912,952 um
+===========================  ===============  ===============
+
+The 2.2 figures are sign-off's whole run of run 5 (and ``make
+idle-power``); it passed every check but ``record``, since
+``runs/signoff.csv`` had no 2.2 rows yet. The 2.1 figures are those of the
+run record "Release 2.1". The cell area grew by 22,096 um2: 15,303 um2 of
+spare cells and the rest in the repair and tree cells of a new placement.
+
 Not done
 --------
 

@@ -6,9 +6,88 @@ placement and power grid, and from release 1.1 on with the same pins.
 Releases 1.0 and 1.1 are layouts of the RTL frozen at commit 8945b1a.
 Releases 1.2 and 1.3 are ECOs, each on the routed database of the release
 before it, and release 2.0 is a new netlist and layout of the 1.3 function
-with its core clock gated. Each release is built from one commit, and the
+with its core clock gated. Release 2.1 evens out its clock tree, and
+release 2.2 adds spare cells to 2.1's layout. Each release is built from one commit, and the
 commits between that one and its tag change only records and documents
 unless said otherwise.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with 69 groups of spare cells spread over the
+standard-cell area, so that a later release can make a small functional
+change in the metal layers alone (specification, "Spare cells"; run record
+"Spare cells"). It changes no function: the RTL, bench, floorplan, pins,
+grid and limits are 2.1's, and every output and ready port is driven as in
+2.1 and 1.3. The layout changed in three steps:
+
+- A spare stage between global placement and scan stitching puts one group
+  in each of the 69 tiles (11 by 7 over the core) that hold rows, at the
+  free sites nearest the centroid of the tile's rows, clear of blockages
+  and of a 20 um strip in front of each RAM's pins. A group holds two scan
+  flops, 14 gates and five ties (21 cells), or the gates and four ties
+  where no unit gate or register file gate net has a sink within 50 um
+  (18 cells). 14 groups hold flops, 28 in all.
+- Spare flops take D from their own Q, ``scan_en`` and an inactive reset,
+  and join the ``clk`` chains. The clock tree stage leaves them out of the
+  unit gates' centroids, hangs a spare-only leaf onto a neighbouring leaf
+  net with room, and holds them once the tree is repaired.
+- The 2.2 floorplan check allows 54.0% utilization in place of 53%, since
+  the spares add 0.6 points on 2.1's outline.
+
+Release 2.2 (tag ``release-2.2``) is built from commit 94f3063; the commits
+after it change records and documents only. ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of it rebuilt 1.1, the two ECOs,
+2.1 and 2.2 and ended SIGNOFF PASS on all five configurations (29, 30, 30,
+29 and 29 checks), with every own check passing in the same run and 2.1's
+byte-for-byte abstract open as ``signoff/pending`` lists it. ``signoff run
+--release`` on the 2.2 configuration then passed (30 checks, the record
+among them), and ``.ci/run`` with an empty HOME passed 20 of 20 steps on a
+clean clone of 94f3063. The figures below come from that run (run record
+"Release 2.2").
+
+=============================  ===============  ===============  ===============
+figure                         2.1              2.2              target
+=============================  ===============  ===============  ===============
+workload power (typical)       30.05 mW         30.84 mW         34.0 mW at most
+idle power (typical, 17 us)    4.79 mW          4.76 mW          5.0 mW at most
+ports against 2.1 and 1.3      identical        identical        identical
+setup WNS (slow)               +0.147 ns        +0.411 ns        met
+hold WNS (fast)                +0.0623 ns       +0.0367 ns       met
+clock skew, ``clk`` (slow)     0.2146 ns        0.2175 ns        0.22 ns at most
+port skew, ``clk`` (slow)      0.086 ns         0.101 ns         0.5 ns at most
+static IR drop                 0.20%            0.21%            3% per rail
+synthesized cells              27,222           27,222           56,200 (limits)
+cell area                      572,494 um2      594,590 um2      --
+wire length                    1,905,845 um     1,912,952 um     --
+spare groups, cells            --               69, 1,284        one a tile
+largest distance to a group    --               185.7 um         200 um at most
+throughput, latency            1.0, 6           1.0, 6           1.0, 6
+LEF                            1.1's but for    2.1's but for    outline, pins,
+                               antenna figures  antenna figures  obstructions
+=============================  ===============  ===============  ===============
+
+Open and weak points:
+
+- The skew goal is met with 2.5 ps in hand (0.2175 ns against 0.22). The
+  latest registers are behind two leaf gates on the root tree and the
+  earliest are the reciprocal's first stage.
+- Hold slack fell from +0.062 to +0.037 ns.
+- 131 of 153 pins carry antenna figures other than 2.1's, 113 of them worse
+  for the chip's antenna check, which must be run again with the 2.2 LEF.
+  The 1.1 byte-for-byte target of 2.1 stays open in ``signoff/pending``.
+- Only 14 of the 69 groups hold flops, so a new register bit can be made
+  only near the listed unit gate nets (integration notes, "Release 2.2").
+- Sign-off's mutant draws are 2.1's, since the RTL is 2.1's, and its
+  sixteen survivors still count as survivors there, because checkers bound
+  into submodules are not built into its flattened mutant runs. Eleven are
+  equivalent under seven internal invariants that bound checkers confirm on
+  every run of both benches and 3,000 seeded runs, with the step from each
+  invariant to the equivalence by reasoning. Five stay survivors: #32 rests
+  on the wiring of the sof bit alone, seed 2's #21 shows at the ports
+  inside the specification, and #24, #16 and #30 rest on reasons that are
+  no rule of the RTL's state (run record "Mutants and coverage", release
+  2.2).
 
 Release 2.1
 -----------
@@ -74,8 +153,8 @@ Open and weak points:
 - Setup slack fell from +0.321 to +0.147 ns, since the late branches'
   registers now capture earlier.
 - Four mutants of the default draw (#1, #17, #32, #102) survive with no
-  test that kills them. No input within the specification shows them at
-  the ports, and checkers bound into submodules are not built into
+  test that kills them. By reasoning, no input within the specification
+  shows them at the ports, and checkers bound into submodules are not built into
   sign-off's flattened mutant runs (run record "Mutants and coverage",
   release 2.1). The drain's two redundant enable terms (#91, and seed 2's
   #103) are checked as invariants over both benches and 3,000 seeded runs.

@@ -459,3 +459,14 @@ figure.
      - 0
      - 594,590
      - Spare cells
+   * - release 2.2: make signoff on a clean clone, five configurations
+     - 94f3063
+     - sign-off (PASS, all five; own checks passed; 2.1's abstract bytes
+       open); --release on 2.2 PASS
+     - +0.411
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 594,590
+     - Release 2.2

@@ -32,7 +32,13 @@ foreach mode $::env(VIEW_MODES) {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set keepout [[lindex [$block getBlockages] 0] getBBox]
+# The keep-out is the one hard placement blockage. A layout read back from
+# DEF lists its blockages in another order.
+set hard_blockages [lmap blockage [$block getBlockages] {expr {[$blockage isSoft] ? [continue] : $blockage}}]
+if {[llength $hard_blockages] != 1} {
+    error "[llength $hard_blockages] hard placement blockages, not the keep-out alone"
+}
+set keepout [[lindex $hard_blockages 0] getBBox]
 set keepout_box [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
 set bands {}
 foreach obstruction [$block getObstructions] {

@@ -1,0 +1,62 @@
+# FILL DISABLE (RELEASE 2.3)
+# Release 2.3 is a metal-only change on the routed 2.2 database. Its RTL,
+# model, bench and cases are the 2.1 sources with the patches of this
+# folder, applied to copies under build/ after those of both ECOs and the
+# power revision. rtl/, tb/, model/ and tests/ stay as release 1.1 has them,
+# and 2.1 and 2.2 are still built from them.
+FD_DIR     ?= build/fill_disable
+FD_SRC     := $(FD_DIR)/src
+FD_FLOW    := $(FD_DIR)/flow
+FD_VIEWS   := $(FD_DIR)/views
+FD_PATCHES := $(wildcard $(addprefix eco/fill_disable/,rtl.patch model.patch tb.patch cases.patch))
+FD_JSON    := eco/fill_disable/design.json
+
+fd_src_inputs := $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc')) \
+    $(ECO_PATCHES) $(RS_PATCHES) $(LP_PATCHES) $(FD_PATCHES)
+
+$(FD_DIR)/stamps/%.sha: $$(fd_$$*_inputs) FORCE
+	@mkdir -p $(@D)
+	@{ echo "mode $(SDC_MODE)"; sha256sum $(fd_$*_inputs); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Every patch must apply exactly, as for the ECOs.
+$(FD_SRC)/applied.txt: $(FD_DIR)/stamps/src.sha
+	@rm -rf $(FD_SRC)
+	@mkdir -p $(FD_SRC)
+	cp -r rtl tb model tests $(FD_SRC)/
+	@for patch in $(ECO_PATCHES) $(RS_PATCHES) $(LP_PATCHES) $(FD_PATCHES); do \
+	    patch -p1 -f -s --fuzz=0 --no-backup-if-mismatch -d $(FD_SRC) < $$patch > $(FD_DIR)/patch.log 2>&1 \
+	        || { cat $(FD_DIR)/patch.log; rm -rf $(FD_SRC); exit 1; }; \
+	    echo $$patch >> $@; \
+	done
+	@find $(FD_SRC) -name '*.orig' -o -name '*.rej' | grep . && { rm -rf $(FD_SRC); exit 1; } || true
+
+fd_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FD_JSON)"))["files"]))')
+
+$(fd_rtl_files): $(FD_SRC)/applied.txt ;
+
+.PHONY: fd-sources fd-sim
+fd-sources: $(FD_SRC)/applied.txt
+
+# The patched bench on the patched RTL, in Verilator as sign-off runs it.
+fd-sim: fd-sources
+	$(MAKE) --no-print-directory sim-verilator DESIGN_JSON=$(FD_JSON) SIM_DIR=$(FD_DIR)/sim
+
+# LAYOUT, GDS, VIEWS AND PICTURE
+# The metal change's steps are in the tools' make include. The block's own
+# rules make the GDS, views and picture from its final layout, which they
+# take as it stands. The scan chains are 2.2's.
+.PHONY: fd fd-layout fd-views
+$(FD_FLOW)/scan_chains.tsv: $$(SP_FLOW)/scan_chains.tsv
+	@mkdir -p $(@D)
+	cp $< $@
+
+fd-layout: $(FD_FLOW)/final.odb $(FD_FLOW)/scan_chains.tsv
+	$(MAKE) --no-print-directory FLOW_DIR=$(FD_FLOW) VIEWS_DIR=$(FD_VIEWS) \
+	    -o $(FD_FLOW)/final.odb -o $(FD_FLOW)/final.def gds routed-picture
+
+fd-views: fd-layout
+	$(MAKE) --no-print-directory FLOW_DIR=$(FD_FLOW) VIEWS_DIR=$(FD_VIEWS) \
+	    -o $(FD_FLOW)/final.odb -o $(FD_FLOW)/final.def views
+
+fd: fd-synth fd-views

@@ -60,3 +60,27 @@ fd-views: fd-layout
 	    -o $(FD_FLOW)/final.odb -o $(FD_FLOW)/final.def views
 
 fd: fd-synth fd-views
+
+# OWN CHECKS ON THE 2.3 LAYOUT
+# The block's own checks with 2.2's chains, the equivalence of the routed
+# netlist with the patched RTL, idle power, the spare report with the used
+# spares, and the comparisons with 2.2: abstract byte for byte, timing
+# views, the GDS layers that differ, and the changed nets' figures.
+fd_check_vars = FLOW_DIR=$(FD_FLOW) VIEWS_DIR=$(FD_VIEWS) CHECK_DIR=$(FD_DIR)/checks \
+    CHECK_LAYOUT=$(FD_FLOW)/final.odb CHECK_DEF=$(FD_FLOW)/final.def CHECK_CHAINS=$(FD_FLOW)/scan_chains.tsv \
+    RTL_FILES="$(fd_rtl_files)" FLOORPLAN_UTILIZATION=54.0
+
+.PHONY: fd-own-checks fd-block-checks fd-idle-power
+fd-block-checks: fd
+	$(MAKE) --no-print-directory $(fd_check_vars) own-checks equivalence
+
+fd-idle-power: fd
+	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(FD_FLOW) IDLE_VIEWS=$(FD_VIEWS)
+
+# PICTURE
+# The 2.3 layout with the used spares framed and the changed nets' wires.
+.PHONY: fd-picture
+fd-picture: fd-layout
+	python3 scripts/metal_picture.py --gds $(FD_FLOW)/final.gds --def $(FD_FLOW)/final.def \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) --connections $(FD_FLOW)/reports/metal_connections.tsv \
+	    --wires $(FD_FLOW)/eco_3_wires.txt --out $(FD_FLOW)/metal_change.png

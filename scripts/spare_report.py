@@ -656,6 +656,27 @@ def read_arrivals(path):
     return arrivals, ranges
 
 
+CONNECTION_ACTIONS = ("cut", "make")
+
+
+def read_connections(path):
+    rows = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise ParseError(f"cannot read connections {path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != ["action", "instance", "pin", "net"]:
+        raise ParseError(f"{path}:1: the header is not action, instance, pin, net")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[0] not in CONNECTION_ACTIONS or not all(fields[1:]):
+            raise ParseError(f"{path}:{number}: cannot read: {line}")
+        if tuple(fields) in rows:
+            raise ParseError(f"{path}:{number}: listed twice: {line}")
+        rows.append(tuple(fields))
+    return rows
+
+
 def micron(value, design):
     return value / design.dbu
 
@@ -693,6 +714,11 @@ def load(arguments):
         if component.box is None:
             raise ParseError(f"spare cell {name} is unplaced")
         survey.groups[f"{match.group(1)}_{match.group(2)}"][match.group(3)] = component
+
+    # Spares that a metal change has used, by the file's rows
+    survey.connections = read_connections(arguments.used) if arguments.used else None
+    grouped = {component.name for cells in survey.groups.values() for component in cells.values()}
+    survey.used = {instance for _, instance, _, _ in survey.connections or [] if instance in grouped}
 
     survey.centres = {}
     survey.tiles = {}
@@ -824,6 +850,75 @@ def write_survey(survey, arguments, out):
     out.extend(survey.register_ranges)
 
 
+def write_used(survey, arguments, out):
+    design = survey.design
+    rows = defaultdict(dict)
+    for action, instance, pin, net in survey.connections:
+        rows[(instance, pin)][action] = plain(net)
+    others = sum(1 for _, instance, _, _ in survey.connections if instance not in survey.used)
+    out.append("")
+    out.append("USED")
+    out.append(f"{len(survey.used)} spare cells used, as {arguments.used} gives them "
+               f"({len(survey.connections)} rows, {others} on other cells)")
+    out.append(f"{'cell':<22} {'master':<18} {'pin':<8} {'net':<36} in the file")
+    for name in sorted(survey.used):
+        component = design.components[name]
+        first = True
+        for pin, fields in sorted(design.macros[component.master].pins.items()):
+            if fields["use"] in ("POWER", "GROUND"):
+                continue
+            net = design.pin_net.get((name, pin))
+            actions = rows.get((name, pin), {})
+            change = ", ".join(part for part in ("made" if "make" in actions else "",
+                                                 f"cut from {actions['cut']}" if "cut" in actions else "") if part)
+            out.append(f"{name if first else '':<22} {component.master if first else '':<18} {pin:<8} "
+                       f"{plain(net) if net else '-':<36} {change or '-'}")
+            first = False
+
+
+def write_spares_left(survey, out):
+    # Logic cells by kind, the index dropped from the cell name
+    kinds = list(dict.fromkeys(cell.rsplit("_", 1)[0] for cell in (*GATE_CELLS, *FLOP_CELLS)
+                               if not cell.startswith("tie")))
+    table = {}
+    for group, cells in survey.groups.items():
+        counts = {}
+        for cell, component in cells.items():
+            kind = cell.rsplit("_", 1)[0]
+            if kind in kinds:
+                left, used = counts.get(kind, (0, 0))
+                counts[kind] = (left, used + 1) if component.name in survey.used else (left + 1, used)
+        table[group] = counts
+    left_total = sum(left for counts in table.values() for left, _ in counts.values())
+    used_total = sum(used for counts in table.values() for _, used in counts.values())
+    flops_left = sum(counts.get("flop", (0, 0))[0] for counts in table.values())
+    flops_used = sum(counts.get("flop", (0, 0))[1] for counts in table.values())
+
+    out.append("")
+    out.append("SPARES LEFT")
+    out.append(f"spare logic cells: {used_total} used, {left_total} left of {left_total + used_total} "
+               f"(flops {flops_used} used, {flops_left} left)")
+    out.append("cells left of each kind, written left/cells where some are used (tie cells not counted)")
+    widths = [max(len(kind), 5) for kind in kinds]
+    out.append(f"{'group':<6} " + " ".join(f"{kind:>{width}}" for kind, width in zip(kinds, widths))
+               + f" {'used':>5} {'left':>5}")
+
+    def entry(counts, kind):
+        if kind not in counts:
+            return "-"
+        left, used = counts[kind]
+        return f"{left}/{left + used}" if used else str(left)
+
+    for group in sorted(table):
+        counts = table[group]
+        out.append(f"{group:<6} " + " ".join(f"{entry(counts, kind):>{width}}" for kind, width in zip(kinds, widths))
+                   + f" {sum(used for _, used in counts.values()):>5} {sum(left for left, _ in counts.values()):>5}")
+    for label, index, totals in (("left", 0, f"{'':>5} {left_total:>5}"), ("used", 1, f"{used_total:>5}")):
+        column = [sum(counts.get(kind, (0, 0))[index] for counts in table.values()) for kind in kinds]
+        out.append(f"{label:<6} " + " ".join(f"{value:>{width}}" for value, width in zip(column, widths))
+                   + f" {totals}")
+
+
 # CHECKS
 def check_tiles(survey, arguments):
     # A tile that holds rows has exactly one group of its own name. The group
@@ -890,7 +985,8 @@ def check_flops(survey, arguments):
     misses = []
     if survey.chains is None:
         misses.append("no scan chains given (--chains)")
-    for flop in sorted(survey.flops):
+    free = sorted(set(survey.flops) - survey.used)
+    for flop in free:
         q_net = design.pin_net.get((flop, "Q"))
         if q_net is None or design.pin_net.get((flop, "D")) != q_net:
             misses.append(f"{flop} has D on {design.pin_net.get((flop, 'D'))} not on its Q net {q_net}")
@@ -905,7 +1001,8 @@ def check_flops(survey, arguments):
             misses.append(f"{flop} has SCD open")
         if not tie_net_of(design, design.pin_net.get((flop, "RESET_B")), group_of(flop), "sg13g2_tiehi"):
             misses.append(f"{flop} has RESET_B off the tie-high net of its group")
-    return misses, f"{len(survey.flops)} spare flops on clk chains, D on their own Q, reset tied high"
+    return misses, (f"{len(free)} spare flops on clk chains, D on their own Q, reset tied high"
+                    + used_left_out(survey, survey.flops))
 
 
 def check_ties(survey, arguments):
@@ -914,7 +1011,7 @@ def check_ties(survey, arguments):
     gates = 0
     for group, cells in sorted(survey.groups.items()):
         for cell, component in sorted(cells.items()):
-            if cell.startswith("flop_"):
+            if cell.startswith("flop_") or component.name in survey.used:
                 continue
             pins = [(pin, fields) for pin, fields in design.macros[component.master].pins.items()
                     if fields["use"] not in ("POWER", "GROUND")]
@@ -934,7 +1031,10 @@ def check_ties(survey, arguments):
                 elif not tie_net_of(design, net, group, "sg13g2_tielo", "sg13g2_tiehi"):
                     misses.append(f"{component.name}/{pin} is on {plain(net) if net else 'no net'} "
                                   f"and not on a tie net of group {group}")
-    return misses, f"{gates} spare gates, outputs open, inputs on tie nets of their own group"
+    others = {component.name for cells in survey.groups.values() for cell, component in cells.items()
+              if not cell.startswith("flop_")}
+    return misses, (f"{gates} spare gates, outputs open, inputs on tie nets of their own group"
+                    + used_left_out(survey, others))
 
 
 def check_arrivals(survey, arguments):
@@ -954,10 +1054,109 @@ def check_arrivals(survey, arguments):
     return misses, f"{len(survey.flops)} spare flops with an arrival, {window}"
 
 
+def check_used(survey, arguments):
+    # The file's rows as the layout has them, the pins that the rows leave
+    # alone still wired as a spare's, and no input of a used cell floating
+    design = survey.design
+    misses = []
+    touched = defaultdict(set)
+    made = set()
+    for action, instance, pin, net in survey.connections:
+        component = design.components.get(instance)
+        if component is None:
+            misses.append(f"the file names {plain(instance)} but the layout holds no such cell")
+            continue
+        if pin not in design.macros[component.master].pins:
+            misses.append(f"the file names {plain(instance)}/{pin} but {component.master} has no pin {pin}")
+            continue
+        touched[instance].add(pin)
+        actual = design.pin_net.get((instance, pin))
+        if action == "make":
+            made.add(net)
+            if actual != net:
+                misses.append(f"{plain(instance)}/{pin} is on {plain(actual) if actual else 'no net'} "
+                              f"and not on {plain(net)} as the file makes it")
+        elif actual == net:
+            misses.append(f"{plain(instance)}/{pin} is still on {plain(net)} although the file cuts it")
+
+    for name in sorted(survey.used):
+        component = design.components[name]
+        group = group_of(name)
+        is_flop = name in survey.flops
+        for pin, fields in sorted(design.macros[component.master].pins.items()):
+            if fields["use"] in ("POWER", "GROUND"):
+                continue
+            net = design.pin_net.get((name, pin))
+            if fields["direction"] != "OUTPUT":
+                if net is None:
+                    misses.append(f"{name}/{pin} floats on no net")
+                elif not driven(design, net):
+                    misses.append(f"{name}/{pin} floats on {plain(net)} with nothing to drive it")
+            if pin in touched[name]:
+                continue
+            if is_flop:
+                if pin == "D" and (net is None or net != design.pin_net.get((name, "Q"))):
+                    misses.append(f"{name} has D on {plain(net) if net else 'no net'} not on its Q net "
+                                  f"while the file leaves D alone")
+                elif pin == "RESET_B" and not tie_net_of(design, net, group, "sg13g2_tiehi"):
+                    misses.append(f"{name} has RESET_B off the tie-high net of its group "
+                                  f"while the file leaves RESET_B alone")
+                elif pin == "Q_N" and net is not None and len(design.nets[net]) > 1:
+                    misses.append(f"{name}/Q_N drives {plain(net)} with no row of the file to make it")
+            elif fields["direction"] == "OUTPUT":
+                if net is not None and len(design.nets[net]) > 1:
+                    misses.append(f"{name}/{pin} drives {plain(net)} with no row of the file to make it")
+            elif not tie_net_of(design, net, group, "sg13g2_tielo", "sg13g2_tiehi"):
+                misses.append(f"{name}/{pin} is unused and on {plain(net) if net else 'no net'} "
+                              f"not on a tie net of group {group}")
+        if is_flop and survey.chains is not None:
+            chain = survey.chains.get(name)
+            if chain is None or chain[1] != CLOCK_PORT:
+                misses.append(f"{name} is on no scan chain of {CLOCK_PORT}")
+
+    # A free spare on a net that the file makes would be a connection the file
+    # does not record. The tie nets are left out, because a used input may be
+    # made onto one of them.
+    for net in sorted(made):
+        connections = design.nets.get(net, [])
+        if any(instance in survey.spares and TIE.match(design.components[instance].master)
+               for instance, _ in connections):
+            continue
+        for instance, pin in connections:
+            if instance in survey.spares and instance not in survey.used:
+                misses.append(f"the made net {plain(net)} reaches {instance}/{pin} "
+                              f"although the file does not name {instance}")
+
+    cuts = sum(1 for row in survey.connections if row[0] == "cut")
+    return misses, (f"{len(survey.used)} used spare cells, the file's {len(survey.connections) - cuts} connections "
+                    f"made and {cuts} cut as the layout has them, the other pins as a spare's, no input floating, "
+                    f"no free spare on a net that the file makes")
+
+
+def driven(design, net):
+    # A port counts as a driver, since the DEF's pin directions are not read
+    for instance, pin in design.nets[net]:
+        if instance == "PIN":
+            return True
+        direction = design.macros[design.components[instance].master].pins.get(pin, {}).get("direction")
+        if direction in ("OUTPUT", "INOUT"):
+            return True
+    return False
+
+
+def used_left_out(survey, names):
+    if survey.connections is None:
+        return ""
+    return f" ({len(survey.used & set(names))} used left out)"
+
+
 def report(arguments):
     survey = load(arguments)
     out = []
     write_survey(survey, arguments, out)
+    if survey.connections is not None:
+        write_used(survey, arguments, out)
+        write_spares_left(survey, out)
     out.append("")
     out.append("CHECKS")
     checks = Checks(out)
@@ -966,6 +1165,8 @@ def report(arguments):
         checks.record(name, *check(survey, arguments))
     if survey.arrivals is not None:
         checks.record("arrivals", *check_arrivals(survey, arguments))
+    if survey.connections is not None:
+        checks.record("used", *check_used(survey, arguments))
     out.append(checks.verdict())
     return out, checks
 
@@ -996,6 +1197,8 @@ def main():
     parser.add_argument("--max-distance", type=float, default=200.0, help="um, Manhattan")
     parser.add_argument("--columns", type=int, default=COLUMNS)
     parser.add_argument("--tile-rows", type=int, default=TILE_ROWS)
+    parser.add_argument("--used", help="connections cut and made by a metal change (action, instance, pin, net); "
+                        "the spare cells that it names are reported and checked as used")
     parser.add_argument("--out", help="report file; the checks also go to the terminal")
     arguments = parser.parse_args()
     if arguments.arrival_window and not arguments.arrivals:
@@ -1016,6 +1219,8 @@ def main():
         with open(arguments.out, "w") as handle:
             handle.write(text)
         # The terminal gets each check and the first few misses of each
+        if arguments.used:
+            print(lines[lines.index("SPARES LEFT") + 1])
         shown = 0
         for line in lines[lines.index("CHECKS") + 1:]:
             if line.startswith("    "):

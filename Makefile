@@ -148,8 +148,9 @@ $(VIEWS_DIR)/glasseye_ldc_%.spef: $(FLOW_DIR)/final.%.spef
 # Release 1.1 is signed off from build/flow, then the near-range ECO on its
 # routed database from build/eco/near_range, then the row-start ECO on that
 # one from build/eco/row_start, then the power revision's own layout from
-# build/low_power, then the spare-cell layout from build/spare, each
-# followed by the project's own checks. An own check
+# build/low_power, then the spare-cell layout from build/spare, then the
+# metal-only change on it from build/fill_disable, each followed by the
+# project's own checks. An own check
 # that fails is a miss unless signoff/pending lists it.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
@@ -157,7 +158,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := $(SIGNOFF_OUT)/misses.txt
 OWN_CHECKS := $(shell grep -s -l '^own-checks:' ci.mk)
 
-signoff: layout views eco rs lp sp
+signoff: layout views eco rs lp sp fd
 	@test "$(FLOW_DIR)" = build/flow || { echo "sign-off reads build/flow, not $(FLOW_DIR)"; exit 1; }
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_MISSES)
 	signoff run signoff/glasseye_ldc.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc $(SIGNOFF_FLAGS) \
@@ -181,6 +182,9 @@ signoff: layout views eco rs lp sp
 	signoff run signoff/glasseye_ldc_spare.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_spare \
 	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_spare" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory sp-own-checks || echo sp-own-checks >> $(SIGNOFF_MISSES)
+	signoff run signoff/glasseye_ldc_fill_disable.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_fill_disable \
+	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_fill_disable" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory fd-own-checks || echo fd-own-checks >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed: $$(cat $(SIGNOFF_MISSES) | paste -sd,)"; exit 1; fi
 
 # FLOORPLAN CHECK

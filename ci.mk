@@ -5,13 +5,13 @@ CI_TIMEOUT ?= 1800
 CHECK_DEF  ?= $(FLOW_DIR)/6_stitch.def
 
 CI_STEPS := ci-model ci-cases ci-signoff eco-model eco-cases-check ci-eco-signoff ci-rs-signoff ci-lp-signoff \
-            ci-sp-signoff flow-ci sp-flow-ci equivalence \
+            ci-sp-signoff ci-fd-signoff flow-ci sp-flow-ci equivalence \
             ci-signoff-early \
             check-floorplan check-floorplan-selftest scan-shift xprop \
             equivalence-selftest scan-shift-selftest xprop-selftest
 
 .PHONY: ci own-checks ci-model ci-cases ci-signoff ci-eco-signoff ci-rs-signoff ci-lp-signoff ci-signoff-early check-floorplan-layout check-abstract-selftest
-.PHONY: check-bands-selftest ci-sp-signoff sp-flow-ci
+.PHONY: check-bands-selftest ci-sp-signoff sp-flow-ci ci-fd-signoff
 
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever the one before it gave, in a make of its own with
@@ -65,6 +65,13 @@ ci-lp-signoff: lp-sources
 ci-sp-signoff: lp-sources
 	signoff run signoff/glasseye_ldc_spare.toml -j $(CI_THREADS) \
 	    --only lock,design,bench --out build/signoff-ci-sp
+
+# Release 2.3's RTL, bench and cases are the 2.1 sources with the fill
+# disable patches. Its layout is a metal change on the routed 2.2 layout,
+# which CI does not build.
+ci-fd-signoff: fd-sources
+	signoff run signoff/glasseye_ldc_fill_disable.toml -j $(CI_THREADS) \
+	    --only lock,design,bench --out build/signoff-ci-fd
 
 # The 2.2 layout through detailed placement: its floorplan and chains, the
 # spare grid and the report's self-test.

@@ -663,3 +663,84 @@ named here are in the run record "Spare cells".
      - the worked fixes (specification, "Spare cells"); the clock check of
        the spare report (28 flops on the six allowed gates, none below a
        leaf gate)
+
+Design review of release 2.3
+----------------------------
+
+Release 2.3 adds ``fill_disable`` (bit 15 of register 0x02) to release 2.2
+as a metal-only change (specification, "Spare cells", and integration
+notes, "Release 2.3"). Rows U1 to U5 are the findings on its plan, each
+fixed in the change's scripts and its sign-off configuration. The figures
+are in the run record "Metal-only change: fill disable".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The frozen check given Metal1 to Metal5 and their vias as held
+       layers. These are the masks that must not change, so every net with
+       a new shape (the bit's nets, the fill cut, the reset branch, the
+       read-back) fails the check, and a correct change cannot pass.
+     - serious
+     - ``layers`` lists only the masks that the change leaves alone, read
+       from the routed change (TopMetal1, TopMetal2, TopVia1 and TopVia2:
+       the change routes on Metal2 to Metal5 and lands on Metal1 through
+       Via1). ``base_layers`` stays kept. The count of rerouted nets is an
+       own goal (at most 18).
+     - sign-off's ``frozen`` on the 2.3 layout; the list of GDS layers
+       that differ from 2.2's
+   * - U2
+     - The change routed on the routed 2.2 database by the router's own
+       incremental mode. The router also moves neighbours and clock
+       trunks, which would change skew (2.5 ps in hand), hold
+       (+0.037 ns), the wires behind the abstract's antenna figures and the
+       timing views, none of which metal can then repair.
+     - serious
+     - The router runs in a scratch DEF where every other net is special
+       wiring of its own shapes, routes the 18 changed nets alone, and
+       their wires are encoded into the patched database, whose DEF must
+       equal the spliced DEF byte for byte.
+     - sign-off's ``clock_skew_ns`` (within 1 ps of 2.2's), the abstract
+       compared byte for byte, the timing views compared arc by arc, and
+       the hold figure
+   * - U3
+     - The fill cut at every load of the left neighbour's valid bit. Its
+       register also drives the next flop's scan input, so the chain would
+       pass through the new AND and read 0 while the spare flop holds 1.
+       Equivalence and sign-off compare functional mode only.
+     - serious
+     - Only the fill cone's functional pins move behind the AND. The
+       scan input stays on the register's output.
+     - the scan shift simulation of the 2.3 netlist with 2.2's chain list,
+       and the four-state run
+   * - U4
+     - No stated way for eqcheck to pair the spare flop
+       ``spare_01_03_flop_0`` with ``u_registers.cfg_fill_disable``, whose
+       name and hierarchy differ.
+     - serious
+     - The pairing was tried on a scratch database with the bit wired
+       before the rest of the change: sign-off's ``equiv`` and ``rtl`` and
+       eqcheck (registers free, as the project's job runs it) all passed
+       with the spare under its own name, so no rename was needed.
+     - eqcheck of the routed 2.3 netlist against the patched RTL; sign-off's
+       ``equiv`` and ``rtl``
+   * - U5
+     - Smaller points: old nets that gain a load may pass the fanout
+       limit of eight; the locked bench writes 0xFFFF and 0xA5A5 to 0x02
+       and expects bit 15 to read 0; the threshold has no hold-mux select
+       since 2.0; the spares carry dont_touch.
+     - minor
+     - The change script refuses a net over eight loads (the largest, the
+       request data bit, has seven) and lists every net it changes. The
+       2.3 bench keeps bit 15 clear in the runs compared with 2.2 and tests
+       it in runs of its own. The mux select is the threshold gate's
+       enable (write decode ORed with reset). dont_touch is cleared on what
+       the script rewires and set again.
+     - sign-off's electrical checks; the 2.3 bench; eqcheck; the change's
+       connection list

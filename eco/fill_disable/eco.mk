@@ -68,7 +68,8 @@ fd: fd-synth fd-views
 # views, the GDS layers that differ, and the changed nets' figures.
 fd_check_vars = FLOW_DIR=$(FD_FLOW) VIEWS_DIR=$(FD_VIEWS) CHECK_DIR=$(FD_DIR)/checks \
     CHECK_LAYOUT=$(FD_FLOW)/final.odb CHECK_DEF=$(FD_FLOW)/final.def CHECK_CHAINS=$(FD_FLOW)/scan_chains.tsv \
-    RTL_FILES="$(fd_rtl_files)" FLOORPLAN_UTILIZATION=54.0
+    RTL_FILES="$(fd_rtl_files)" FLOORPLAN_UTILIZATION=54.0 -o $(FD_FLOW)/final.odb -o $(FD_FLOW)/final.def \
+    -o $(FD_FLOW)/1_synth.v -o $(FD_FLOW)/scan_chains.tsv
 
 .PHONY: fd-own-checks fd-block-checks fd-idle-power
 fd-block-checks: fd
@@ -84,3 +85,17 @@ fd-picture: fd-layout
 	python3 scripts/metal_picture.py --gds $(FD_FLOW)/final.gds --def $(FD_FLOW)/final.def \
 	    $(addprefix --lef ,$(LAYOUT_LEFS)) --connections $(FD_FLOW)/reports/metal_connections.tsv \
 	    --wires $(FD_FLOW)/eco_3_wires.txt --out $(FD_FLOW)/metal_change.png
+
+# The 2.3 layout against 2.2: abstract, timing views and GDS layers.
+fd_metal_vars = MC_REF_VIEWS=$(SP_VIEWS) MC_VIEWS=$(FD_VIEWS) MC_REF_GDS=$(SP_FLOW)/final.gds \
+    MC_GDS=$(FD_FLOW)/final.gds MC_OUT=$(FD_DIR)/metal_checks
+
+.PHONY: fd-metal-checks
+fd-metal-checks: fd-views
+	$(MAKE) --no-print-directory $(fd_metal_vars) metal-checks metal-checks-selftest
+
+fd-own-checks: fd-block-checks fd-picture
+	$(MAKE) --no-print-directory fd-idle-power
+	$(MAKE) --no-print-directory fd-spare-report fd-spare-report-selftest
+	$(MAKE) --no-print-directory fd-metal-checks
+	$(MAKE) --no-print-directory fd-net-figures

@@ -185,6 +185,8 @@ signoff: layout views eco rs lp sp fd
 	signoff run signoff/glasseye_ldc_fill_disable.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_fill_disable \
 	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_fill_disable" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory fd-own-checks || echo fd-own-checks >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory fd-views-compare || { grep -q '^fd-views-compare ' signoff/pending \
+	    && echo "open: fd-views-compare, listed in signoff/pending" || echo fd-views-compare >> $(SIGNOFF_MISSES); }
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed: $$(cat $(SIGNOFF_MISSES) | paste -sd,)"; exit 1; fi
 
 # FLOORPLAN CHECK

@@ -351,6 +351,13 @@ def splice(args):
 
     routed_start, routed_end = routed_sections["NETS"]
     routed_nets = {unescape(entry_name(entry)): entry for entry in split_entries(routed[routed_start + 1:routed_end])}
+
+    # A rule of wider spacing that kept the routes away from their
+    # neighbours is dropped with its tapers; its widths are the layers' own.
+    if args.drop_rule:
+        for name, entry in routed_nets.items():
+            routed_nets[name] = [re.sub(rf" \+ NONDEFAULTRULE {re.escape(args.drop_rule)}\b", "", line).replace(" TAPER ", " ")
+                                 for line in entry]
     missing = sorted(listed - set(routed_nets))
     if missing:
         raise DefError(f"nets not in the routed DEF: {', '.join(missing[:5])}")
@@ -423,6 +430,7 @@ def main():
     splice_parser.add_argument("--nets", required=True)
     splice_parser.add_argument("--out", required=True)
     splice_parser.add_argument("--wires", help="the listed nets' wiring as encoder steps")
+    splice_parser.add_argument("--drop-rule", help="a spacing rule of the routed DEF to leave out")
     args = parser.parse_args()
     try:
         hold(args) if args.command == "hold" else splice(args)

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/../../flow/common.tcl
 
-# The patched layout, with the changed nets' new wires encoded into it. A
+# The patched layout, with the changed nets' wires encoded into it. A
 # read of the spliced DEF would list pins and blockages in another order,
 # which the abstract would show, so the DEF serves as the check.
 read_db $flow_dir/eco_1_metal.odb
@@ -17,8 +17,13 @@ foreach line [split [read $handle] "\n"] {
                 $encoder end
             }
             set net [$block findNet [lindex $words 1]]
-            if {$net eq "NULL" || [$net getWire] ne "NULL"} {
-                error "net [lindex $words 1] is missing or keeps a wire"
+            if {$net eq "NULL"} {
+                error "no net [lindex $words 1]"
+            }
+            # A net that kept its wire gets it back whole, with the router's
+            # branches, as the routed DEF lists it.
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
             }
             $encoder begin [odb::dbWire_create $net]
         }

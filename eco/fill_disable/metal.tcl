@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set connections [open $flow_dir/reports/metal_connections.tsv w]
 puts $connections "action\tinstance\tpin\tnet"
 set touched [dict create]
+set lost [dict create]
 
 proc find_inst {name} {
     set inst [$::block findInst $name]
@@ -69,6 +70,7 @@ proc move_pin {inst pin net} {
         $iterm disconnect
         puts $::connections "cut\t[$inst getName]\t$pin\t[$old getName]"
         dict set ::touched [$old getName] 1
+        dict set ::lost [$old getName] 1
     }
     $net setDoNotTouch 0
     $iterm connect $net
@@ -231,16 +233,15 @@ foreach iterm $fill_loads {
 }
 
 # WIRES OF THE CHANGED NETS
-# Every net that gained or lost a pin is routed again whole. Nets left
-# with a single pin (ties that no longer hold an input) keep no wire.
+# Old nets keep their wires. The router adds the branches to new pins and
+# takes back what still reaches a pin that the net lost, so that the rest
+# of each old route, and the coupling that the views were made with, stay.
 set listing [open $flow_dir/reports/metal_nets.tsv w]
-puts $listing "# net\tpins\tloads"
+puts $listing "# net\tpins\tloads\twire"
 foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts $listing "$name\t[llength [$net getITerms]]\t[loads $net]"
+    set wire [expr {[$net getWire] eq "NULL" ? "new" : [dict exists $lost $name] ? "lost a pin" : "gained pins"}]
+    puts $listing "$name\t[llength [$net getITerms]]\t[loads $net]\t$wire"
     if {[loads $net] > 8} {
         error "net $name has [loads $net] loads, over the fanout limit of eight"
     }

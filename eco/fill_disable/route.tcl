@@ -17,6 +17,17 @@ foreach net [$block getNets] {
 }
 puts "nets to route: $open_nets"
 
+# The changed nets keep three times the usual spacing from every other
+# wire, so that they couple less into the clock and port nets that they
+# pass. The rule goes with the scratch session; the widths are the layers'
+# own.
+create_ndr -name eco_spacing -spacing *3
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        assign_ndr -ndr eco_spacing -net [$net getName]
+    }
+}
+
 set_routing_capacity
 global_route -verbose
 detailed_route \

@@ -52,7 +52,8 @@ $(FD_FLOW)/eco_2_routed.def: $(FD_DIR)/stamps/route.sha
 
 $(FD_FLOW)/eco_3_spliced.def $(FD_FLOW)/eco_3_wires.txt &: $(FD_DIR)/stamps/splice.sha
 	python3 scripts/hold_nets.py splice --patched $(FD_FLOW)/eco_1_metal.def --routed $(FD_FLOW)/eco_2_routed.def \
-	    --nets $(FD_FLOW)/reports/metal_nets.tsv --out $(FD_FLOW)/eco_3_spliced.def --wires $(FD_FLOW)/eco_3_wires.txt
+	    --nets $(FD_FLOW)/reports/metal_nets.tsv --out $(FD_FLOW)/eco_3_spliced.def --wires $(FD_FLOW)/eco_3_wires.txt \
+	    --drop-rule eco_spacing
 
 $(FD_FLOW)/final.odb $(FD_FLOW)/final.def $(FD_FLOW)/final.slow.spef $(FD_FLOW)/final.fast.spef &: \
         $(FD_DIR)/stamps/final.sha

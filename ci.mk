@@ -5,7 +5,7 @@ CI_TIMEOUT ?= 1800
 CHECK_DEF  ?= $(FLOW_DIR)/6_stitch.def
 
 CI_STEPS := ci-model ci-cases ci-signoff eco-model eco-cases-check ci-eco-signoff ci-rs-signoff ci-lp-signoff \
-            ci-sp-signoff ci-fd-signoff flow-ci sp-flow-ci equivalence \
+            ci-sp-signoff fd-model fd-cases-check ci-fd-signoff flow-ci sp-flow-ci equivalence \
             ci-signoff-early \
             check-floorplan check-floorplan-selftest scan-shift xprop \
             equivalence-selftest scan-shift-selftest xprop-selftest

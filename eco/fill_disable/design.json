@@ -73,9 +73,9 @@
       "+test=backpressure +seed=8 +cases=build/fill_disable/src/tests/cases",
       "+test=backpressure +seed=14 +cases=build/fill_disable/src/tests/cases",
       "+test=core_reset,ring_reset +cases=build/fill_disable/src/tests/cases",
-      "+test=bank_pressure +cases=build/fill_disable/src/tests/cases",
-      "+test=registers +cases=build/fill_disable/src/tests/cases",
-      "+test=markers,early_sof,d_change,grid_reload +cases=build/fill_disable/src/tests/cases",
+      "+test=bank_pressure,fill_disable_switch +cases=build/fill_disable/src/tests/cases",
+      "+test=registers,fill_disable_register +cases=build/fill_disable/src/tests/cases",
+      "+test=markers,early_sof,d_change,grid_reload,fill_disable +cases=build/fill_disable/src/tests/cases",
       "+test=bist +cases=build/fill_disable/src/tests/cases",
       "+test=bist_inject +seed=5 +cases=build/fill_disable/src/tests/cases",
       "+test=near_range,near_edges,near_backpressure,near_short_line +seed=7 +cases=build/fill_disable/src/tests/cases",

@@ -609,6 +609,78 @@ sp-antenna-compare``).
 
 .. include:: abstract_antenna_2_2.rst
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with one register bit added in the metal layers
+alone: ``fill_disable``, bit 15 of 0x02, which turns the hole fill off
+(specification, "Drain" and "Spare cells"; run record "Metal-only change:
+fill disable"). ``make fd`` builds it from the routed 2.2 database and
+writes its views under ``build/fill_disable/views``, with the same names as
+2.2's. Release 2.2 stays the release for a chip whose base layers are not
+yet made. Release 2.3 is its metal revision: wafers whose base layers were
+made for 2.2 take the changed masks of 2.3 and keep every other mask.
+
+The bit resets to 0, and with it at 0 every output, ready and register read
+is that of 2.2 cycle for cycle. The port comparison of the two RTL releases
+under the 2.3 bench, with the tests that set the bit left out, found every
+port the same on every edge in 3,000 seeded runs (300 seeds of each of the
+ten runs of the bench list, ``make fd-compare-regress``); for other inputs
+this follows from the RTL change by reasoning.
+While the bit is 1 every hole leaves as 0x0000, and measured pixels,
+markers and timing are as before. Software writes it between frames. Note
+that 2.2 ignored bit 15 of a write to 0x02 and read it as 0. A driver that
+writes a threshold with bit 15 set therefore turns the fill off on 2.3.
+
+======================================  ==============================================================
+view                                    for 2.3
+======================================  ==============================================================
+``glasseye_ldc.lef``                    byte for byte that of 2.2, antenna figures included
+``glasseye_ldc.gds``                    new in the changed metal and via layers only
+``glasseye_ldc.v``                      new: no cell added, removed, moved or resized; six spare
+                                        cells connected and two cell pins moved
+``glasseye_ldc_*.lib``, ``*.spef``      new; of 3,944 tables, 12 differ from 2.2's by more than
+                                        1 ps (``point_ready`` hold and ``point_valid`` output,
+                                        1.38 ps at most), the rest by less
+``glasseye_ldc_func.sdc`` and the       new, from the same constraints
+other SDC views
+======================================  ==============================================================
+
+Sign-off's frozen check found the ports, pins and their order, the outline,
+the placement, the clock tree and every base layer as in 2.2, and no change
+in TopMetal1, TopMetal2, TopVia1 and TopVia2. The GDS compared layer by
+layer with 2.2's (``make fd-metal-checks``) differs in Metal1 to Metal5 and
+Via1 to Via4 alone, so these nine masks change. TopMetal1, TopMetal2,
+TopVia1, TopVia2, every base layer and every library cell are as in 2.2.
+Since the abstract is 2.2's byte for byte, the chip's floorplan, its routing to the
+block and its antenna check with the 2.2 LEF stand.
+
+The scan chains and their order are those of 2.2. The bit's flop is a spare
+flop that kept its place (chain 1, position 117), and the scan shift
+simulation of the 2.3 netlist with 2.2's chain list passed. The logic
+between the flops changed, so the tester's patterns must be generated again
+from the 2.3 netlist.
+
+The change used six spare cells in two groups and leaves 988 of the 994
+spare logic cells, 27 of the 28 flops among them:
+
+=====================  ============================================  ==================
+group                  cells used                                    logic cells left
+=====================  ============================================  ==================
+01_03                  ``flop_0``, ``mux2_0``, ``and2_0``,           11 of 16
+                       ``or2_0``, ``buf_0``
+09_04                  ``and2_0``                                    13 of 14
+the other 67           none                                          as in 2.2
+=====================  ============================================  ==================
+
+Sign-off's spread of the clock at the slow corner is 0.2179 ns (0.2175 ns
+in 2.2), with setup at +0.4111 ns and hold at +0.0366 ns. Power at the
+typical corner in func mode is 30.839 mW on the workload and 4.760 mW idle
+(30.837 and 4.760 mW in 2.2). The timing views move by up to 1.38 ps on the
+point stream's ``point_ready`` hold and ``point_valid`` output arcs, so a
+top that was closed on 2.2's views with less margin than that on these
+ports should be timed again with 2.3's.
+
 Left to the chip
 ----------------
 

@@ -64,7 +64,10 @@ address  name                 access  reset     content
 0x00     ``block_id``         R       0x4C44    constant
 0x01     ``displacement``     RW      0x0004    D in 2:0; writes of 5 to 7 read back as 4;
                                                 taken by the next ``sof``
-0x02     ``fill_threshold``   RW      0x0020    14:0, largest Z difference for a hole fill
+0x02     ``fill_threshold``   RW      0x0020    14:0, largest Z difference for a hole fill;
+                                                15 ``fill_disable`` (release 2.3, reset 0):
+                                                1 fills no hole; earlier releases ignore
+                                                it and read 0
 0x03     ``fx``               RW      0x7D00    UQ9.7, horizontal focal length in pixels
 0x04     ``fy``               RW      0x7D00    UQ9.7, vertical focal length in pixels
 0x05     ``cx``               RW      0x5000    UQ9.7, principal point column
@@ -128,8 +131,13 @@ grid write during a frame              the columns in use keep their values; the
 ring access during a core reset        no request is pushed; the packet passes as
                                        received, unanswered
 ring access during a ring reset        input ignored, ``ring_out_valid`` low
-register write and a frame in flight   fx, fy, cx, cy and ``fill_threshold`` act from
-                                       the next point or row; D from the next ``sof``
+register write and a frame in flight   fx, fy, cx, cy and bits 14:0 of
+                                       ``fill_threshold`` act from the next point or
+                                       row; D from the next ``sof``
+``fill_disable`` write with a row      release 2.3: the row switches once, at one
+draining                               column; every pixel that the fill stage forms
+                                       after the write's edge follows the new value,
+                                       while bits 14:0 act from the next row
 ``min_range`` write and a frame in     release 1.2: the frame keeps the value it took
 flight                                 at its ``sof``; the write acts from a later
                                        ``sof``, by the rule at the ports in the

@@ -299,9 +299,9 @@ column pair. Such a run can delay any pixel of a row, in every release.
 
 Hole fill. An entry at column u (1 <= u <= 318) that is invalid is filled when
 the entries at u - 1 and u + 1 are both valid and their Z differ by no more
-than the ``fill_threshold`` register. It then takes the smaller of the two Z.
-Neighbours are always the stored entries, never filled ones. Columns 0 and 319
-are never filled.
+than ``fill_threshold`` (bits 14:0 of register 0x02). It then takes the
+smaller of the two Z. Neighbours are always the stored entries, never filled
+ones. Columns 0 and 319 are never filled.
 
 Output word on ``rect_data``:
 
@@ -312,6 +312,30 @@ valid, Z               {1'b0, Z}
 filled from Z          {1'b1, Z}
 hole                   16'h0000
 =====================  ===================
+
+Fill disable (release 2.3). Bit 15 of register 0x02, ``fill_disable``, is
+read and written with the threshold and reset to 0 by the core reset. While
+it is 1 the fill stage fills no hole, so every hole leaves as 0x0000.
+Measured entries, the markers, releases, clears and the output timing do not
+change. With the bit at 0 every output, ready and register read is that of
+release 2.2, cycle for cycle.
+
+The threshold is taken per row (see Configuration changes), but
+``fill_disable`` acts directly: a pixel that the fill stage forms after the
+edge on which the register file writes the bit follows the new value. At
+the ports:
+
+- a write carried out while no row drains reaches whole rows, from the next
+  row that drains;
+- a write carried out while a row drains switches that row once, at one
+  column. The pixels before that column follow the old value and the rest
+  of the row the new one;
+- the column depends on where the write falls in the ring's crossing, so
+  software writes the bit between frames.
+
+Releases up to 2.2 ignore bit 15 of a write to 0x02 and read it as 0. A
+driver that writes a threshold with bit 15 set turns the fill off from 2.3
+on, so a driver written for 2.2 must keep bit 15 clear.
 
 ``rect_sof`` marks row 0 column 0 and ``rect_eol`` column 319 of every row.
 The drain writes zero to each word it has read, on port B at the lowest
@@ -353,11 +377,12 @@ Configuration changes
 fx, fy, cx, cy and ``fill_threshold`` are meant to be written between frames,
 with no pixel in flight. The projector reads fx to cy as each point passes,
 so a write while points are in flight reaches some of them. The drain takes
-``fill_threshold`` at the first entry of each row. The ray grid is likewise
-written between frames: a line in progress may use old or new entries for its
-remaining columns, and the next line start fetches again. The
-``displacement`` register is taken by the next ``sof`` and may be written at
-any time.
+bits 14:0 of ``fill_threshold`` at the first entry of each row, and its bit
+15 (``fill_disable``, release 2.3) at every pixel it forms (see Drain). The
+ray grid is likewise written between frames: a line in progress may use old
+or new entries for its remaining columns, and the next line start fetches
+again. The ``displacement`` register is taken by the next ``sof`` and may be
+written at any time.
 
 ``min_range`` (release 1.2) is taken like D, by each ``sof`` pixel as it
 leaves P0, and may be written at any time. The register file carries a write
@@ -1098,3 +1123,112 @@ own repair steps are not run, since they would add or resize cells.
 7. Clock skew (``clock_skew_ns``) and hold at the fast corner are checked
    again. The new wires change the loads near the tree and the delays of
    the paths that they touch, and 2.2 leaves 2.5 ps of skew margin.
+
+The first change: fill disable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 adds ``fill_disable`` (bit 15 of 0x02, see Drain) with the
+spares alone. ``make fd`` builds its layout from release 2.2's routed
+database with the change's scripts in ``eco/fill_disable``, and the RTL
+reference from the 2.1 sources with that folder's patch. In the RTL the bit
+is ``u_registers.cfg_fill_disable``, a register on the bank clock that
+``write_fill_threshold`` loads from ``reg_request_data[15]``. It is read
+back in bit 15 of 0x02, and ``drain_fill`` adds ``!cfg_fill_disable`` to
+its fill condition.
+
+The layout makes the bit with fix (a) from group 01_03, whose flops hang on
+a leaf of ``u_registers.u_bank_clock_gate`` (``clknet_leaf_5__00381_``), and
+the fill term with fix (b) from group 09_04, the group nearest the fill
+gate (84.8 um from it).
+
+- ``spare_01_03_flop_0`` holds the bit. ``spare_01_03_mux2_0`` forms its
+  load enable. The select is ``_00534_``, the enable of
+  ``u_registers.u_fill_threshold_gate``, which is the write decode ORed
+  with reset. It serves as the select because the flop's asynchronous
+  reset overrides a load during reset. RESET_B moves to ``net4956``, the
+  reset net of the threshold's registers.
+- ``spare_01_03_and2_0`` gates Q with ``_02295_``, the address decode of
+  0x02 that the threshold's read mux uses, and ``spare_01_03_or2_0`` adds
+  the result to bit 15 of the read mux (``_02582_``). The or2 then drives
+  B_N of ``_24978_``, the ``nor2b`` that forms bit 15 of the answer
+  register as ``read_request`` and the read data. The script checks this
+  structure before it rewires.
+- Q_N is the fill enable. ``spare_01_03_buf_0`` drives it across the die
+  to ``spare_09_04_and2_0``, which gates the left neighbour's valid bit
+  (``u_window.u_fill.left_value[15]``) on its way to ``_26364_``, the fill
+  cone's only functional load. The register also feeds the scan input of
+  the next flop (SCD of ``u_window.u_fill.rect_data[2]``), which stays on
+  it, so the chain never passes through the AND.
+
+The flop keeps its clock, SCD (``u_registers.cfg_min_range[15]``), SCE and
+its place in the chain (chain 1, position 117). The pins that moved:
+
+======================================  ==================================  ==================================
+pin                                     2.2                                 2.3
+======================================  ==================================  ==================================
+``spare_01_03_flop_0`` D                ``spare_01_03_flop_0_q``            ``fill_disable_next``
+``spare_01_03_flop_0`` RESET_B          ``spare_01_03_hi``                  ``net4956``
+``spare_01_03_flop_0`` Q_N              open                                ``fill_enable``
+``spare_01_03_mux2_0`` A0               ``spare_01_03_lo2``                 ``spare_01_03_flop_0_q``
+``spare_01_03_mux2_0`` A1               ``spare_01_03_lo2``                 ``net7639`` (``reg_request_data[15]``)
+``spare_01_03_mux2_0`` S                ``spare_01_03_lo2``                 ``_00534_``
+``spare_01_03_mux2_0`` X                open                                ``fill_disable_next``
+``spare_01_03_and2_0`` A                ``spare_01_03_lo1``                 ``spare_01_03_flop_0_q``
+``spare_01_03_and2_0`` B                ``spare_01_03_lo1``                 ``_02295_``
+``spare_01_03_and2_0`` X                open                                ``fill_disable_read``
+``spare_01_03_or2_0`` A                 ``spare_01_03_lo2``                 ``_02582_``
+``spare_01_03_or2_0`` B                 ``spare_01_03_lo2``                 ``fill_disable_read``
+``spare_01_03_or2_0`` X                 open                                ``fill_disable_read_data``
+``_24978_`` B_N                         ``_02582_``                         ``fill_disable_read_data``
+``spare_01_03_buf_0`` A                 ``spare_01_03_lo3``                 ``fill_enable``
+``spare_01_03_buf_0`` X                 open                                ``fill_enable_far``
+``spare_09_04_and2_0`` A                ``spare_09_04_lo1``                 ``u_window.u_fill.left_value[15]``
+``spare_09_04_and2_0`` B                ``spare_09_04_lo1``                 ``fill_enable_far``
+``spare_09_04_and2_0`` X                open                                ``fill_left_valid``
+``_26364_`` B                           ``u_window.u_fill.left_value[15]``  ``fill_left_valid``
+======================================  ==================================  ==================================
+
+Eighteen nets are routed again: the six new ones, the seven old nets that
+gained or lost pins (``_00534_``, ``_02295_``, ``_02582_``, ``net4956``,
+``net7639``, ``spare_01_03_flop_0_q`` and ``left_value[15]``) and the five
+tie nets that lost inputs. The script refuses a net with more than eight
+loads, and the largest is ``net7639`` with seven.
+
+The router's incremental mode would also move neighbouring wires and clock
+trunks, so the 18 nets are routed alone. A scratch DEF holds every other
+net (34,565) as special wiring of its own shapes, which the router keeps
+and avoids. The old nets among the 18 keep their wires: the router adds the
+branches to their new pins and takes back what still reaches a pin that the
+net lost, so the rest of each old route, and the coupling that 2.2's timing
+views were made with, stay. The changed nets route under a scratch rule of
+three times the layers' spacing, which the splice drops. Their wires are
+spliced into the patched DEF and encoded into the patched database. The
+DEF written from that database must equal the spliced DEF byte for byte,
+and ``make`` checks this with ``cmp``. The database, and not a read of the
+spliced DEF, is the final layout, because such a read lists the power pins
+and blockages in another order, which the abstract would show. The run
+record "Metal-only change: fill disable" gives the attempts behind this
+method and the 12 arcs of the timing views that still differ from 2.2's by
+more than 1 ps.
+
+Sign-off's frozen check for 2.3 keeps ports, pins, pin order, outline,
+placement, clock tree and base layers, and holds TopMetal1, TopMetal2,
+TopVia1 and TopVia2, which the change leaves alone. Metal1 to Metal5 and
+their vias are free to change.
+
+The change leaves 988 of the 994 spare logic cells, 27 of the 28 flops
+among them. Only two groups changed:
+
+=====  ======================================  ===========
+group  cells used                              logic cells
+                                               left
+=====  ======================================  ===========
+01_03  ``flop_0``, ``mux2_0``, ``and2_0``,     11 of 16
+       ``or2_0``, ``buf_0``
+09_04  ``and2_0``                              13 of 14
+=====  ======================================  ===========
+
+Every other group is as in 2.2. Group 01_03 still holds ``flop_1`` on the
+bank net and the cells of the second bit in fix (a) (both nand2, both
+inverters, ``o21ai_0`` and ``a21oi_0``), so one more bit on the bank clock
+can be made there.

@@ -621,3 +621,45 @@ Not run
 - The invariants are checked by simulation on the runs above, with no
   formal proof, and the steps from the invariants to the equivalences and
   the reasons for #32 are by reasoning.
+
+Release 2.3
+-----------
+
+Release 2.3 is the 2.1 RTL with ``fill_disable`` added (integration notes,
+"Release 2.3"), so sign-off's draws run on the patched RTL and number their
+mutants afresh. The default draw and the draw of seed 2 ran on 2026-12-23
+in the working tree on the sources of commit cd40569; seed 3 was not run.
+
+========  =================  ===============  ==========================================
+draw      all                control          survivors
+========  =================  ===============  ==========================================
+default   27 of 30 (90.0%)   18 of 20 (90%)   #1, #17, #32; control #91, #102
+seed 2    26 of 30 (86.7%)   18 of 20 (90%)   #7, #12, #21, #24; control #90, #103
+========  =================  ===============  ==========================================
+
+The default draw's survivors are those of 2.1 by place and change. Of seed
+2's, #7 (a bank port's ``!halt && !sweep_active`` stuck at 1) and #12
+(``~halt`` stuck at 1 in a reciprocal stage) are of the kind that
+invariants 4 and 6 of the 2.2 section answer, #21 and #24 are the reset
+survivors of 2.1's seed 2 draw, and #90 and #103 are drain terms of the
+kind of #91. These answers are by reasoning from the 2.2 section. The
+invariant checkers were not run on the 2.3 RTL.
+
+Neither draw put a mutant into the new lines (the register, its write,
+its read-back and the fill term). Their mutations were therefore made by
+hand, each on a copy of the patched RTL, and run on the new tests
+(``fill_disable``, ``fill_disable_register``, ``fill_disable_switch``) in
+the simulator:
+
+================================  ============================================
+mutation                          failed in
+================================  ============================================
+reset value 1                     ``fill_disable_register``
+write enable stuck at 0           all three
+data from bit 14 instead of 15    all three
+read-back of 0 in bit 15          all three
+fill term left out                all three
+reset assignment left out         ``fill_disable_register``
+================================  ============================================
+
+The hand mutants are not in sign-off's figures.

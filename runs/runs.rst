@@ -470,3 +470,46 @@ figure.
      - 0
      - 594,590
      - Release 2.2
+   * - 2.3 run 1: changed old nets rerouted whole
+     - 6663969
+     - final stage and views; sign-off frozen, clocks, slack, electrical, antenna, routing, power, placement, structure (PASS); views 68 arcs over 1 ps (13.7 ps)
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 594,590
+     - Metal-only change: fill disable
+   * - 2.3 run 3: as released, 5x spacing
+     - before db0f619 (not committed)
+     - final stage and views; views 16 arcs over 1 ps (2.32 ps)
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 594,590
+     - Metal-only change: fill disable
+   * - 2.3 run 4: as released, clock and port nets widened in the scratch DEF
+     - before db0f619 (not committed)
+     - final stage and views; views 48 arcs over 1 ps (14.0 ps)
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 594,590
+     - Metal-only change: fill disable
+   * - 2.3 fill disable: 18 nets routed alone on the routed 2.2 database,
+       old nets keeping their wires
+     - cd40569 (layout as built there)
+     - sign-off of the 2.3 configuration: 30 checks PASS, record not yet
+       written; skew 0.2179 ns, idle 4.760 mW; views 12 arcs over 1 ps
+       (1.38 ps)
+     - +0.411
+     - 0
+     - +0.037
+     - --
+     - --
+     - 594,590
+     - Metal-only change: fill disable

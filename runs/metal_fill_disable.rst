@@ -195,6 +195,18 @@ the changed nets' figures. The spare report passed its 8 checks::
    PASS used: 6 used spare cells, the file's 20 connections made and 14 cut as the layout has them, ...
    spare cells: PASS (8 checks)
 
+Ports against 2.2
+-----------------
+
+``make fd-compare`` ran the twelve runs of the 2.3 bench list, with the
+tests that set the bit left out, and the eight wake-up runs on the 2.1 RTL
+and on the 2.3 RTL under the 2.3 bench: 20 of 20 identical at every port on
+every edge. ``make fd-compare-regress`` ran 300 seeds of each of the ten
+seeded runs: 3,000 of 3,000 identical (1,577 s at six at a time). Its
+self-test passed: a copy whose bit resets to 1 and one with the fill term
+inverted each differ at an edge. A run of 3,000 seeds of each (30,000
+runs) was started and stopped, since it would have taken over four hours.
+
 Failed or not checked
 ---------------------
 

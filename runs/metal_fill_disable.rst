@@ -205,7 +205,10 @@ every edge. ``make fd-compare-regress`` ran 300 seeds of each of the ten
 seeded runs: 3,000 of 3,000 identical (1,577 s at six at a time). Its
 self-test passed: a copy whose bit resets to 1 and one with the fill term
 inverted each differ at an edge. A run of 3,000 seeds of each (30,000
-runs) was started and stopped, since it would have taken over four hours.
+runs) was started and stopped after 40 minutes, since it would have taken
+over four hours: seeds 1 to 431 of all ten runs had finished, 4,310
+comparisons, all identical. The wake-up runs take no seed and are not in
+the seeded runs.
 
 Failed or not checked
 ---------------------

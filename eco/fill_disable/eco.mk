@@ -127,3 +127,6 @@ fd-cases-check: fd-cases-base
 # The patched model's self-checks, in the patched tree.
 fd-model: fd-sources
 	cd $(FD_SRC) && python3 -m pytest model -q -p no:cacheprovider
+
+# PORT COMPARISON WITH 2.2
+include eco/fill_disable/compare.mk

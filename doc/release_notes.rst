@@ -6,10 +6,81 @@ placement and power grid, and from release 1.1 on with the same pins.
 Releases 1.0 and 1.1 are layouts of the RTL frozen at commit 8945b1a.
 Releases 1.2 and 1.3 are ECOs, each on the routed database of the release
 before it, and release 2.0 is a new netlist and layout of the 1.3 function
-with its core clock gated. Release 2.1 evens out its clock tree, and
-release 2.2 adds spare cells to 2.1's layout. Each release is built from one commit, and the
+with its core clock gated. Release 2.1 evens out its clock tree,
+release 2.2 adds spare cells to 2.1's layout, and release 2.3 is the first
+metal-only change on 2.2's routed database. Each release is built from one commit, and the
 commits between that one and its tag change only records and documents
 unless said otherwise.
+
+Release 2.3
+-----------
+
+Release 2.3 adds ``fill_disable``, bit 15 of register 0x02, which turns the
+drain's hole fill off, to release 2.2 in the metal layers alone
+(specification, "Drain" and "Spare cells"; run record "Metal-only change:
+fill disable"). Every cell, place and fill cell is 2.2's; six spare cells
+of groups 01_03 and 09_04 are wired in, and 18 nets are routed again while
+every other wire is held. With the bit at 0, which is its reset value,
+every port behaves as in 2.2. Note that 2.2 ignored bit 15 of a write to
+0x02 and read it as 0, so a driver that writes it set now turns the fill
+off (integration notes, "Release 2.3").
+
+Release 2.3 is built from commit cd40569. ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of it rebuilt 1.1, the two ECOs,
+2.1, 2.2 and 2.3 and ended SIGNOFF PASS on all six configurations (29, 30,
+30, 29, 29 and 30 checks). The own checks of 1.1 to 2.2 passed in that run;
+those of 2.3 were still running when these notes were written, and all
+passed in the working tree on the same layout. ``signoff run --release`` on
+2.3 had not ended, so 2.3 has no tag yet. ``.ci/run`` with an empty HOME
+passed 23 of 23 steps on a clean clone of 1fe3d19. The figures below are
+from the clean clone's run (run record "Release 2.3").
+
+=============================  ===============  ===============  ===============
+figure                         2.2              2.3              target
+=============================  ===============  ===============  ===============
+workload power (typical)       30.84 mW         30.84 mW         34.0 mW at most
+idle power (typical, 17 us)    4.76 mW          4.76 mW          5.0 mW at most
+ports with the bit at 0        --               as 2.2           as 2.2
+setup WNS (slow)               +0.411 ns        +0.411 ns        met
+hold WNS (fast)                +0.0367 ns       +0.0366 ns       met
+clock skew, ``clk`` (slow)     0.2175 ns        0.2179 ns        0.22 ns, 1 ps of 2.2
+port skew, ``clk`` (slow)      0.101 ns         0.102 ns         0.5 ns at most
+static IR drop                 0.21%            0.21%            3% per rail
+cells added, removed, moved,   --               0, 0, 0, 0       0
+resized
+nets rerouted                  --               18               18 at most
+masks changed                  --               Metal1-5,        no base layer
+                                                Via1-4
+LEF                            2.1's but for    2.2's, byte for  2.2's, byte for
+                               antenna figures  byte             byte
+timing view arcs               --               12 over 1 ps,    1 ps of 2.2's
+                                                1.38 ps at most
+spare logic cells left         994              988              --
+throughput, latency            1.0, 6           1.0, 6           1.0, 6
+=============================  ===============  ===============  ===============
+
+Open and weak points:
+
+- The timing views' arcs miss the 1 ps target: 12 arcs of ``point_ready``
+  (hold) and ``point_valid`` (clock to output) differ from 2.2's by up to
+  1.38 ps, through the coupling of the new wire to the fill stage with a
+  net of the point unit's clock tree. It is listed in ``signoff/pending``
+  after four routings (run record "Metal-only change: fill disable").
+- Skew is 0.4 ps above 2.2's and 2.1 ps under the goal, and hold is
+  +0.037 ns as in 2.2.
+- The bit acts at once, so a write during a row switches that row at one
+  column, which depends on where the write falls. Software writes it
+  between frames.
+- Sign-off's mutant draws put no mutant into the new lines; their five
+  mutations were made by hand and each fails a new test. The default draw's
+  survivors are 2.1's, and seed 2 has six of the kinds answered in 2.2
+  (run record "Mutants and coverage", release 2.3). Seed 3 was not run.
+- eqcheck proved the routed netlist with its registers free; it was not
+  given the pair of the spare flop and the RTL register, which its job
+  format in this build cannot name.
+- The spare report's arrival window still counts the used flop as a spare.
+- The tester's scan patterns must be generated again from the 2.3 netlist;
+  the chains and their order are 2.2's.
 
 Release 2.2
 -----------

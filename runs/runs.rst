@@ -513,3 +513,14 @@ figure.
      - --
      - 594,590
      - Metal-only change: fill disable
+   * - release 2.3: make signoff on a clean clone, six configurations
+     - cd40569
+     - sign-off (PASS, all six; own checks of 1.1 to 2.2 passed, 2.3's
+       still running at the time of writing); --release on 2.3 not ended
+     - +0.411
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 594,590
+     - Release 2.3

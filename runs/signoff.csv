@@ -14,6 +14,21 @@ glasseye_ldc,setup_slack_ns,0.688796
 glasseye_ldc,synth_cells,28090
 glasseye_ldc,timed_endpoints,40396
 glasseye_ldc,wire_length_um,1.87211e+06
+glasseye_ldc_fill_disable,bench_pixels_per_cycle,1
+glasseye_ldc_fill_disable,bench_point_latency_cycles,6
+glasseye_ldc_fill_disable,cell_area_um2,594590
+glasseye_ldc_fill_disable,core_area_um2,2.55712e+06
+glasseye_ldc_fill_disable,die_area_um2,2.62606e+06
+glasseye_ldc_fill_disable,excepted_endpoints,390
+glasseye_ldc_fill_disable,exceptions,16
+glasseye_ldc_fill_disable,hold_slack_ns,0.036594
+glasseye_ldc_fill_disable,max_delays_ns,8.7
+glasseye_ldc_fill_disable,period_ns,8.7
+glasseye_ldc_fill_disable,power_mw,30.8393
+glasseye_ldc_fill_disable,setup_slack_ns,0.411077
+glasseye_ldc_fill_disable,synth_cells,27202
+glasseye_ldc_fill_disable,timed_endpoints,40982
+glasseye_ldc_fill_disable,wire_length_um,1.91579e+06
 glasseye_ldc_low_power,bench_pixels_per_cycle,1
 glasseye_ldc_low_power,bench_point_latency_cycles,6
 glasseye_ldc_low_power,cell_area_um2,572494

@@ -32,7 +32,7 @@ endef
 $(eval $(call layout_stage,2_floorplan,floorplan,flow/floorplan.tcl))
 $(eval $(call layout_stage,3_scan,scan,flow/scan_replace.tcl))
 $(eval $(call layout_stage,4_pdn,pdn,flow/pdn.tcl))
-$(eval $(call layout_stage,5_place,place,flow/place_global.tcl))
+$(eval $(call layout_stage,5_place,place,$(PLACE_SCRIPT)))
 $(eval $(call layout_stage,5_spare,spare,$(SPARE_SCRIPT)))
 $(eval $(call layout_stage,6_stitch,stitch,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,7_detail,detail,flow/place_detail.tcl))
@@ -40,7 +40,7 @@ $(eval $(call layout_stage,7_detail,detail,flow/place_detail.tcl))
 $(FLOW_DIR)/scan_chains.tsv: $(FLOW_DIR)/6_stitch.odb
 
 $(eval $(call layout_stage,8_cts,cts,$(CTS_SCRIPT)))
-$(eval $(call layout_stage,9_groute,groute,flow/route_global.tcl))
+$(eval $(call layout_stage,9_groute,groute,$(GROUTE_SCRIPT)))
 $(eval $(call layout_stage,10_route,droute,$(DROUTE_SCRIPT)))
 $(eval $(call layout_stage,final,eco,flow/eco.tcl))
 

@@ -132,7 +132,11 @@ proc set_routing_capacity {} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     set_global_routing_layer_adjustment Metal2 0.3
     set_global_routing_layer_adjustment Metal3 0.3
-    set_global_routing_layer_adjustment Metal4 0.15
+    if {[info exists ::metal4_adjustment]} {
+        set_global_routing_layer_adjustment Metal4 $::metal4_adjustment
+    } else {
+        set_global_routing_layer_adjustment Metal4 0.15
+    }
     set_global_routing_layer_adjustment Metal5 0.15
 }
 

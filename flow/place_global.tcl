@@ -84,8 +84,11 @@ port_region output_registers [expr {[$core xMax] - 200 * $dbu}] [expr {min($poin
 
 # GLOBAL PLACEMENT
 # The target density lies a little above the plan's utilization, so the
-# logic gathers round the RAM pins that it serves.
-global_placement -timing_driven -density 0.60
+# logic gathers round the RAM pins that it serves. A flow may set another.
+if {![info exists placement_density]} {
+    set placement_density 0.60
+}
+global_placement -timing_driven -density $placement_density
 global_connect
 
 # CHECKS

@@ -65,7 +65,12 @@ detailed_placement
 # the delay buffers that match them to the gated ones, and idle power rose
 # from 4.94 to 5.13 mW (run record "Power revision layout").
 
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+# A flow that sets tree_buffers before sourcing this script names the cells.
+if {[info exists tree_buffers]} {
+    clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -buf_list $tree_buffers
+} else {
+    clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+}
 
 # SPARE FLOPS ON THE TREE
 # Where no register shares a spare flop's cluster, the tree builder gives the

@@ -18,3 +18,15 @@ module sg13g2_slgcp_1 (
     assign GCLK = CLK & enable_latched;
 
 endmodule
+
+// Behavioural model of the kit's two-input multiplexer.
+module sg13g2_mux2_1 (
+    output wire X,
+    input  wire A0,
+    input  wire A1,
+    input  wire S
+);
+
+    assign X = S ? A1 : A0;
+
+endmodule

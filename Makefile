@@ -2,7 +2,10 @@ FLOW_DIR ?= build/flow
 VIEWS_DIR ?= build/views
 SDC_FILE := constraints/glasseye_ldc.sdc
 SDC_MODE ?= func
+PLACE_SCRIPT ?= flow/place_global.tcl
 CTS_SCRIPT ?= flow/cts.tcl
+GROUTE_SCRIPT ?= flow/route_global.tcl
+CTS_EXTRA ?=
 DROUTE_SCRIPT ?= flow/route_detail.tcl
 DROUTE_EXTRA ?=
 SPARE_SCRIPT ?=
@@ -38,15 +41,15 @@ PIN_CONTRACT := constraints/glasseye_ldc_pins.csv
 floorplan_inputs := $(FLOW_DIR)/1_synth.v $(SDC_FILE) $(PIN_CONTRACT) flow/common.tcl flow/floorplan.tcl
 scan_inputs := $(FLOW_DIR)/2_floorplan.odb flow/common.tcl flow/scan_replace.tcl
 pdn_inputs := $(FLOW_DIR)/3_scan.odb flow/common.tcl flow/pdn.tcl
-place_inputs := $(FLOW_DIR)/4_pdn.odb $(SDC_FILE) flow/common.tcl flow/place_global.tcl
+place_inputs := $(FLOW_DIR)/4_pdn.odb $(SDC_FILE) flow/common.tcl flow/place_global.tcl $(PLACE_SCRIPT)
 spare_inputs := $(FLOW_DIR)/5_place.odb $(SDC_FILE) flow/common.tcl $(SPARE_SCRIPT)
 stitch_inputs := $(FLOW_DIR)/$(STITCH_FROM).odb $(SDC_FILE) flow/common.tcl flow/scan_stitch.tcl
 detail_inputs := $(FLOW_DIR)/6_stitch.odb $(SDC_FILE) flow/common.tcl flow/place_detail.tcl
 ifneq ($(PORT_CELLS),)
 detail_inputs += $(PORT_CELLS) rev/low_power/port_cells.tcl
 endif
-cts_inputs := $(FLOW_DIR)/7_detail.odb $(SDC_FILE) flow/common.tcl $(CTS_SCRIPT)
-groute_inputs := $(FLOW_DIR)/8_cts.odb $(SDC_FILE) $(PIN_CONTRACT) flow/common.tcl flow/route_global.tcl
+cts_inputs := $(FLOW_DIR)/7_detail.odb $(SDC_FILE) flow/common.tcl $(CTS_SCRIPT) $(CTS_EXTRA)
+groute_inputs := $(FLOW_DIR)/8_cts.odb $(SDC_FILE) $(PIN_CONTRACT) flow/common.tcl flow/route_global.tcl $(GROUTE_SCRIPT)
 droute_inputs := $(FLOW_DIR)/9_groute.odb $(SDC_FILE) flow/common.tcl $(DROUTE_SCRIPT) $(DROUTE_EXTRA)
 eco_inputs := $(FLOW_DIR)/10_route.odb $(SDC_FILE) flow/common.tcl flow/eco.tcl
 gds_inputs := $(FLOW_DIR)/final.def flow/merge_gds.py
@@ -62,18 +65,32 @@ $(FLOW_DIR)/stamps/%.sha: $$($$*_inputs) FORCE
 
 FORCE:
 
-include $(wildcard eco/*/eco.mk)
-include $(wildcard rev/*/*.mk)
-include $(wildcard tools/*.mk)
-include $(wildcard ci.mk)
-include $(wildcard regress.mk)
+# SOURCE PATCHES
+# rtl/, tb/, model/ and tests/ are release 1.1's. Every later release's
+# sources are copies under build/ with the patches of the releases before it
+# and its own, in this order: the near-range and row-start ECOs, the power
+# revision, fill disable and the repair release.
+ECO_PATCHES := $(addprefix eco/near_range/,rtl.patch model.patch tb.patch cases.patch)
+RS_PATCHES  := $(addprefix eco/row_start/,rtl.patch tb.patch)
+LP_PATCHES  := rev/low_power/rtl.patch
+FD_PATCHES  := $(addprefix eco/fill_disable/,rtl.patch model.patch tb.patch cases.patch)
+RP_PATCHES  := $(addprefix rev/repair/,rtl.patch tb.patch)
+
+# The repair release is built on the flow of the power revision and the
+# spare cells. The layout steps of both ECOs and of the metal change, and
+# the checks that compared the earlier releases, are not part of the build.
+include rev/low_power/lp.mk rev/low_power/abstract.mk rev/low_power/power.mk
+include rev/spare/spare.mk rev/spare/report.mk
+include $(wildcard rev/repair/*.mk)
+include tools/flow.mk tools/sim.mk tools/check.mk tools/views.mk
+include ci.mk
 
 .DEFAULT_GOAL := all
 
 # STAGES
 .PHONY: all synth floorplan scan pdn place spare stitch detail picture
 .PHONY: cts groute droute eco gds layout views routed-picture congestion-picture signoff
-all: detail picture
+all: rp-views rp-picture
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 scan: $(FLOW_DIR)/3_scan.odb
@@ -145,48 +162,19 @@ $(VIEWS_DIR)/glasseye_ldc_%.spef: $(FLOW_DIR)/final.%.spef
 	cp $< $@
 
 # SIGN-OFF
-# Release 1.1 is signed off from build/flow, then the near-range ECO on its
-# routed database from build/eco/near_range, then the row-start ECO on that
-# one from build/eco/row_start, then the power revision's own layout from
-# build/low_power, then the spare-cell layout from build/spare, then the
-# metal-only change on it from build/fill_disable, each followed by the
-# project's own checks. An own check
-# that fails is a miss unless signoff/pending lists it.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# The released layout is the repair release's, from build/repair. Sign-off
+# judges it under its configuration, then the project's own checks run on
+# it. An own check that fails is a miss unless signoff/pending lists it.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_MISSES := $(SIGNOFF_OUT)/misses.txt
-OWN_CHECKS := $(shell grep -s -l '^own-checks:' ci.mk)
 
-signoff: layout views eco rs lp sp fd
-	@test "$(FLOW_DIR)" = build/flow || { echo "sign-off reads build/flow, not $(FLOW_DIR)"; exit 1; }
+signoff: rp
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_MISSES)
-	signoff run signoff/glasseye_ldc.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc $(SIGNOFF_FLAGS) \
-	    || echo "signoff run glasseye_ldc" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_MISSES)
-	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory own-checks \
-	    CHECK_LAYOUT=$(FLOW_DIR)/final.odb CHECK_DEF=$(FLOW_DIR)/final.def \
-	    || echo own-checks >> $(SIGNOFF_MISSES),@echo "no own-checks target")
-	signoff run signoff/glasseye_ldc_near_range.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_near_range \
-	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_near_range" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory eco-own-checks || echo eco-own-checks >> $(SIGNOFF_MISSES)
-	signoff run signoff/glasseye_ldc_row_start.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_row_start \
-	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_row_start" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory rs-own-checks || echo rs-own-checks >> $(SIGNOFF_MISSES)
-	signoff run signoff/glasseye_ldc_low_power.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_low_power \
-	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_low_power" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory lp-enables lp-enables-selftest || echo lp-enables >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory lp-own-checks LP_SIGNOFF_OUT=$(SIGNOFF_OUT) || echo lp-own-checks >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory lp-abstract-bytes || { grep -q '^lp-abstract-bytes ' signoff/pending \
-	    && echo "open: lp-abstract-bytes, listed in signoff/pending" || echo lp-abstract-bytes >> $(SIGNOFF_MISSES); }
-	signoff run signoff/glasseye_ldc_spare.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_spare \
-	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_spare" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory sp-own-checks || echo sp-own-checks >> $(SIGNOFF_MISSES)
-	signoff run signoff/glasseye_ldc_fill_disable.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_fill_disable \
-	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_fill_disable" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory fd-own-checks || echo fd-own-checks >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory fd-views-compare || { grep -q '^fd-views-compare ' signoff/pending \
-	    && echo "open: fd-views-compare, listed in signoff/pending" || echo fd-views-compare >> $(SIGNOFF_MISSES); }
+	signoff run signoff/glasseye_ldc_repair.toml -j $(THREADS) --out $(SIGNOFF_OUT)/glasseye_ldc_repair \
+	    $(SIGNOFF_FLAGS) || echo "signoff run glasseye_ldc_repair" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory rp-own-checks || echo rp-own-checks >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed: $$(cat $(SIGNOFF_MISSES) | paste -sd,)"; exit 1; fi
 
 # FLOORPLAN CHECK

@@ -4,14 +4,11 @@ CI_THREADS ?= 4
 CI_TIMEOUT ?= 1800
 CHECK_DEF  ?= $(FLOW_DIR)/6_stitch.def
 
-CI_STEPS := ci-model ci-cases ci-signoff eco-model eco-cases-check ci-eco-signoff ci-rs-signoff ci-lp-signoff \
-            ci-sp-signoff fd-model fd-cases-check ci-fd-signoff flow-ci sp-flow-ci equivalence \
-            ci-signoff-early \
-            check-floorplan check-floorplan-selftest scan-shift xprop \
-            equivalence-selftest scan-shift-selftest xprop-selftest
+CI_STEPS := ci-model rp-model rp-cases-check ci-rp-signoff rp-flow-ci rp-ci-checks ci-rp-signoff-early \
+            rp-new-tests rp-new-tests-selftest rp-crossing rp-crossing-selftest
 
-.PHONY: ci own-checks ci-model ci-cases ci-signoff ci-eco-signoff ci-rs-signoff ci-lp-signoff ci-signoff-early check-floorplan-layout check-abstract-selftest
-.PHONY: check-bands-selftest ci-sp-signoff sp-flow-ci ci-fd-signoff
+.PHONY: ci own-checks ci-model ci-rp-signoff rp-flow-ci rp-ci-checks ci-rp-signoff-early
+.PHONY: check-floorplan-layout check-abstract-selftest check-bands-selftest
 
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever the one before it gave, in a make of its own with
@@ -35,53 +32,27 @@ ci:
 ci-model:
 	python3 -m pytest model -q -p no:cacheprovider
 
-ci-cases:
-	@rm -rf $(CI_DIR)/cases
-	@mkdir -p $(CI_DIR)/cases
-	python3 model/gen_cases.py --output $(CI_DIR)/cases > $(CI_DIR)/cases.txt
-	diff -r -x README.rst tests/cases $(CI_DIR)/cases
+# The 2.4 sources are patched copies under build/. Mutants and coverage run
+# in make signoff, where they take about twenty minutes.
+ci-rp-signoff: rp-sources
+	signoff run signoff/glasseye_ldc_repair.toml -j $(CI_THREADS) \
+	    --only lock,design,bench --out build/signoff-ci-rp
 
-ci-signoff:
-	signoff run signoff/glasseye_ldc.toml -j $(CI_THREADS) \
-	    --only lock,design,bench,coverage,mutants --out build/signoff-ci
+# The 2.4 layout through detailed placement: its floorplan and chains with
+# their self-test, the spare grid and the spare report's self-test, the
+# equivalence of the placed netlist with the RTL, scan shift and the
+# four-state run, each with its self-test, and sign-off's early checks.
+rp-flow-ci: rp-place
+	$(MAKE) --no-print-directory $(RP_VARS) check-floorplan check-floorplan-selftest
+	$(MAKE) --no-print-directory sp-spare-placed sp-spare-report-selftest SP_DIR=$(RP_DIR)
 
-# The near-range ECO's sources are the patched copies under build/.
-ci-eco-signoff: eco-sources
-	signoff run signoff/glasseye_ldc_near_range.toml -j $(CI_THREADS) \
-	    --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
+rp-ci-checks: rp-place
+	$(MAKE) --no-print-directory $(RP_VARS) CHECK_DIR=$(RP_DIR)/ci-checks CHECK_DEF=$(RP_FLOW)/6_stitch.def \
+	    equivalence scan-shift xprop equivalence-selftest scan-shift-selftest xprop-selftest
 
-# The row-start ECO's bench runs include seeds 8 and 14 of backpressure.
-ci-rs-signoff: rs-sources
-	signoff run signoff/glasseye_ldc_row_start.toml -j $(CI_THREADS) \
-	    --only lock,design,bench,coverage,mutants --out build/signoff-ci-rs
-
-# The 2.0 RTL runs the 1.3 bench. Its mutants and coverage run in make
-# signoff, where they take about twenty minutes.
-ci-lp-signoff: lp-sources
-	signoff run signoff/glasseye_ldc_low_power.toml -j $(CI_THREADS) \
-	    --only lock,design,bench --out build/signoff-ci-lp
-
-# Release 2.2 shares the 2.0 RTL and bench, under its own configuration.
-ci-sp-signoff: lp-sources
-	signoff run signoff/glasseye_ldc_spare.toml -j $(CI_THREADS) \
-	    --only lock,design,bench --out build/signoff-ci-sp
-
-# Release 2.3's RTL, bench and cases are the 2.1 sources with the fill
-# disable patches. Its layout is a metal change on the routed 2.2 layout,
-# which CI does not build.
-ci-fd-signoff: fd-sources
-	signoff run signoff/glasseye_ldc_fill_disable.toml -j $(CI_THREADS) \
-	    --only lock,design,bench --out build/signoff-ci-fd
-
-# The 2.2 layout through detailed placement: its floorplan and chains, the
-# spare grid and the report's self-test.
-sp-flow-ci: sp-place
-	$(MAKE) --no-print-directory $(SP_VARS) check-floorplan
-	$(MAKE) --no-print-directory sp-spare-placed sp-spare-report-selftest
-
-ci-signoff-early: $(FLOW_DIR)/7_detail.odb
-	signoff run signoff/glasseye_ldc.toml -j $(CI_THREADS) \
-	    --early $(FLOW_DIR)/7_detail.def --out build/signoff-early
+ci-rp-signoff-early: rp-place
+	signoff run signoff/glasseye_ldc_repair.toml -j $(CI_THREADS) \
+	    --early $(RP_FLOW)/7_detail.def --out build/signoff-early-rp
 
 # OWN CHECKS
 # The checks that make signoff runs on the routed layout. Give CHECK_LAYOUT

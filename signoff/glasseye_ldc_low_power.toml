@@ -72,7 +72,7 @@ reason = "Gray-coded FIFO pointers, each into a three-stage synchronizer"
 scheme = "qualified"
 from = ["u_ring_node.u_request_fifo.storage", "u_ring_node.u_request_fifo.written",
         "u_ring_node.u_answer_fifo.storage", "u_ring_node.u_answer_fifo.written"]
-reason = "FIFO words, held in the write domain and read only once the synchronized write pointer shows them"
+reason = "FIFO words, held in the write domain and read only once the synchronized write pointer shows them; the write side's reset clears them asynchronously, so a word read on the edge where that clear lands can be taken part-cleared, which release 2.4 mends"
 
 
 # WAKE-UP RUNS

@@ -114,6 +114,7 @@ rp-own-checks: rp-block-checks rp-picture
 	$(MAKE) --no-print-directory rp-spare-report rp-spare-report-selftest
 	$(MAKE) --no-print-directory rp-new-tests rp-new-tests-selftest
 	$(MAKE) --no-print-directory rp-crossing rp-crossing-selftest
+	$(MAKE) --no-print-directory rp-abstract rp-antenna-compare
 
 # Clock insertion and interface slack of the 2.4 layout, for the
 # integration notes.
@@ -128,3 +129,30 @@ rp-spare-report: rp-views
 
 rp-spare-report-selftest: rp-views
 	$(MAKE) --no-print-directory sp-spare-report-selftest SP_DIR=$(RP_DIR)
+
+# ABSTRACT AGAINST 2.2
+# Outline, pins and obstructions must be those of release 2.2, the layout
+# that the chip holds, whose own flow builds it here. The antenna figures
+# describe the new wiring behind each pin and are compared and classed for
+# the chip's antenna check.
+RP_ABSTRACT := $(RP_DIR)/abstract
+
+.PHONY: rp-abstract rp-antenna-compare
+rp-abstract: rp-views
+	$(MAKE) --no-print-directory sp-views
+	@mkdir -p $(RP_ABSTRACT)
+	grep -v ANTENNA $(SP_VIEWS)/glasseye_ldc.lef > $(RP_ABSTRACT)/geometry_2.2.lef
+	grep -v ANTENNA $(RP_VIEWS)/glasseye_ldc.lef > $(RP_ABSTRACT)/geometry_2.4.lef
+	diff $(RP_ABSTRACT)/geometry_2.2.lef $(RP_ABSTRACT)/geometry_2.4.lef
+	@echo "abstract geometry equals release 2.2's"
+
+rp-antenna-compare: rp-abstract
+	$(ANTENNA_COMPARE) $(SP_VIEWS)/glasseye_ldc.lef $(RP_VIEWS)/glasseye_ldc.lef \
+	    --out $(RP_ABSTRACT)/antenna_compare.tsv
+
+RP_ANTENNA_NOTES := doc/abstract_antenna_2_4.rst
+
+.PHONY: rp-antenna-notes
+rp-antenna-notes: rp-antenna-compare
+	python3 scripts/antenna_notes.py $(RP_ABSTRACT)/antenna_compare.tsv --reference 2.2 --release 2.4 \
+	    --target rp-antenna-compare --out $(RP_ANTENNA_NOTES)

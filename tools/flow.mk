@@ -42,7 +42,7 @@ $(FLOW_DIR)/scan_chains.tsv: $(FLOW_DIR)/6_stitch.odb
 $(eval $(call layout_stage,8_cts,cts,$(CTS_SCRIPT)))
 $(eval $(call layout_stage,9_groute,groute,$(GROUTE_SCRIPT)))
 $(eval $(call layout_stage,10_route,droute,$(DROUTE_SCRIPT)))
-$(eval $(call layout_stage,final,eco,flow/eco.tcl))
+$(eval $(call layout_stage,final,eco,$(ECO_SCRIPT)))
 
 # HAND-OFF VIEWS
 # The SDC views must stand alone, so one that sources a file fails the rule.

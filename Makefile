@@ -5,6 +5,7 @@ SDC_MODE ?= func
 PLACE_SCRIPT ?= flow/place_global.tcl
 CTS_SCRIPT ?= flow/cts.tcl
 GROUTE_SCRIPT ?= flow/route_global.tcl
+ECO_SCRIPT ?= flow/eco.tcl
 CTS_EXTRA ?=
 DROUTE_SCRIPT ?= flow/route_detail.tcl
 DROUTE_EXTRA ?=
@@ -51,7 +52,7 @@ endif
 cts_inputs := $(FLOW_DIR)/7_detail.odb $(SDC_FILE) flow/common.tcl $(CTS_SCRIPT) $(CTS_EXTRA)
 groute_inputs := $(FLOW_DIR)/8_cts.odb $(SDC_FILE) $(PIN_CONTRACT) flow/common.tcl flow/route_global.tcl $(GROUTE_SCRIPT)
 droute_inputs := $(FLOW_DIR)/9_groute.odb $(SDC_FILE) flow/common.tcl $(DROUTE_SCRIPT) $(DROUTE_EXTRA)
-eco_inputs := $(FLOW_DIR)/10_route.odb $(SDC_FILE) flow/common.tcl flow/eco.tcl
+eco_inputs := $(FLOW_DIR)/10_route.odb $(SDC_FILE) flow/common.tcl flow/eco.tcl $(ECO_SCRIPT)
 gds_inputs := $(FLOW_DIR)/final.def flow/merge_gds.py
 views_inputs := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.slow.spef $(SDC_FILE) flow/common.tcl flow/views.tcl
 models_inputs := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.slow.spef $(FLOW_DIR)/final.fast.spef \

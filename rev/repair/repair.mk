@@ -73,7 +73,9 @@ rp-cases-check: rp-sources
 # groups after global placement, the power revision's clock tree and routing.
 RP_VARS = $(SP_VARS) FLOW_DIR=$(RP_FLOW) VIEWS_DIR=$(RP_VIEWS) RTL_FILES="$(rp_rtl_files)" \
     PLACE_SCRIPT=rev/repair/place_global.tcl CTS_SCRIPT=rev/repair/cts.tcl CTS_EXTRA=rev/low_power/cts.tcl \
-    GROUTE_SCRIPT=rev/repair/route_global.tcl
+    GROUTE_SCRIPT=rev/repair/route_global.tcl ECO_SCRIPT=rev/repair/eco.tcl \
+    DROUTE_SCRIPT=rev/repair/route_detail.tcl \
+    DROUTE_EXTRA="rev/low_power/route_detail.tcl flow/route_detail.tcl tools/clock_repair.tcl"
 
 .PHONY: rp rp-synth rp-place rp-layout rp-views
 rp-synth: rp-sources

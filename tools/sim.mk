@@ -4,6 +4,7 @@ SIM_DIR      ?= build/sim
 SIM_THREADS  ?= 2
 SIM_TIMEOUT  ?= 900
 SIM_FILTER   ?=
+SIM_VERILATOR_FLAGS ?=
 DESIGN_JSON  ?= design.json
 KIT_SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -55,7 +56,7 @@ endef
 SIM_VERILATOR_BINARY = $(SIM_DIR)/verilator/$(SIM_TOP)
 
 $(SIM_VERILATOR_BINARY): $(DESIGN_JSON) $(SIM_SOURCES) $(SIM_MODELS) | $(SIM_DIR)/verilator
-	verilator --binary --timing --x-initial unique --x-assign unique -j $(SIM_THREADS) -Wno-fatal \
+	verilator --binary --timing --x-initial unique --x-assign unique -j $(SIM_THREADS) -Wno-fatal $(SIM_VERILATOR_FLAGS) \
 	  $(addprefix -D,$(SIM_DEFINES)) $(addprefix -I,$(SIM_INCLUDES)) \
 	  --top-module $(SIM_TOP) --Mdir $(SIM_DIR)/verilator/obj -o ../$(SIM_TOP) \
 	  $(SIM_MODELS) $(SIM_SOURCES) > $(SIM_DIR)/verilator/build.log 2>&1 \

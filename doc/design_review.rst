@@ -744,3 +744,73 @@ are in the run record "Metal-only change: fill disable".
        the script rewires and set again.
      - sign-off's electrical checks; the 2.3 bench; eqcheck; the change's
        connection list
+
+Defects of release 2.3
+----------------------
+
+Four defects were found in the 2.3 RTL after its release, by reading it
+against the specification and by directed runs. Release 2.4 mends each
+where it arises, in one new netlist and layout (integration notes,
+"Release 2.4"). Each row's test fails on the 2.3 RTL and passes on 2.4's.
+The runs are in the run record "Release 2.4".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Every point that reached S3 held port B of its bank, whether it wrote
+       or not, because the clear queue's ``busy`` and the port's B select
+       came from the S3 bank select. With fx = 0 every point of a line
+       lands on one word of bank 0 and only the first writes. After about
+       32 points the bank's clear queue was full, the drain stopped reading
+       that bank, and column 31 of the row being drained was offered about
+       925 edges after column 30.
+     - serious
+     - ``busy`` and the port-B select come from the write request (the
+       select and the compare's result). The specification's output rate
+       counts port B writes, not accesses.
+     - ``one_word_run`` (40 lines, every row checked on consecutive edges,
+       no input stall)
+   * - V2
+     - The ring FIFOs cleared their words and written flags with the write
+       side's asynchronous reset while the read side could take them
+       straight into its registers. A ring reset on the edge that pops a
+       request could write another register, or ``fx`` with other data; a
+       core reset could hand the framer a part-cleared answer.
+     - serious
+     - The words take no reset and the written flags are gone: the read
+       side's two-flop copy of the reset arrives no later than the cleared
+       pointer can pass its three-stage synchronizer, so a word taken
+       before the clear is whole. The crossing reason in every sign-off
+       configuration says so. Each reset copy's scan bypass is a kit
+       multiplexer of its own, so that case analysis holds it.
+     - the reset crossing bench (``make rp-crossing``): ``request_fifo``
+       and ``answer_fifo``, which let the reset reach part of the popped
+       word first; sign-off's ``crossings``
+   * - V3
+     - The ray RAMs' address and write-data registers took the core reset.
+       A reset that reached them before the enable registers on a grid
+       write's edge wrote a cleared word at a cleared address, another
+       entry that software had loaded.
+     - serious
+     - The address and data registers take no reset. A core reset can drop
+       the access in progress, through its enables, and nothing else.
+     - the reset crossing bench: ``ray_write``, which holds the enables
+       past the edge and reads back every grid entry
+   * - V4
+     - The RTL's assertions were disabled only by the core reset, which
+       ``scan_mode`` holds released. In an RTL simulation of scan shift the
+       functional state runs free, and the window slots' assertion "release
+       pointer passed its limit" fired within the first shift cycles.
+     - minor
+     - Every assertion of the RTL is off while ``scan_en`` (the clock
+       gates' test enable) is high; the FIFO and framer take the test
+       enable for it.
+     - ``shift_assertions`` (700 cycles of shift with both clocks at 40 ns,
+       assertions on)

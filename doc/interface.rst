@@ -55,8 +55,8 @@ Registers
 ---------
 
 Registers are in the core domain and reached through the ring (command word
-address 7:0). Unlisted addresses read 0 and ignore writes. All registers are
-16 bits.
+address 7:0). Unlisted addresses read 0 and ignore writes. Bits that a row
+does not list read 0 and ignore writes. All registers are 16 bits.
 
 =======  ===================  ======  ========  ==============================================
 address  name                 access  reset     content
@@ -78,9 +78,11 @@ address  name                 access  reset     content
 0x09     ``grid_x``           RW      0x0000    x of the entry, Q1.15
 0x0A     ``grid_y``           RW      0x0000    y of the entry, Q1.15
 0x0B     ``grid_z``           RW      0x0000    z of the entry, Q1.15; a write stores
-                                                {z, y, x} and moves the address on; a
-                                                read returns z, moves the address on and
-                                                reads the next entry
+                                                {z, y, x} and moves the address on, and
+                                                leaves ``grid_x``, ``grid_y`` and
+                                                ``grid_z`` as written; a read returns z,
+                                                moves the address on and reads the next
+                                                entry
 0x0C     ``status``           R/W1C   0x0000    sticky: 0 ``short_line``, 1 ``long_line``,
                                                 2 ``early_sof``, 3 ``extra_line``,
                                                 4 ``wait_sof``, 5 ``point_dropped``,
@@ -122,12 +124,15 @@ drained                                section; after an idle drain a row may pa
 splat reads of one bank on four or     any pixel of a row may be delayed, in every
 more edges in a row                    release
 drain clear and splat write, one bank  the splat write wins port B; the clear waits in
-                                       its queue
+                                       its queue. A point that writes nothing leaves
+                                       port B to the clear
 drain and splat on one word            cannot happen: released rows take no splats
 ring grid write and column fetch, one  the grid write wins; the fetch is one cycle later
 ray RAM                                and the prefetched columns become stale
-grid write during a frame              the columns in use keep their values; the next
-                                       line start fetches again and waits
+grid write during a frame              the columns in use keep their values; the line
+                                       switches once, from old entries to new ones, at
+                                       a column beyond them; the next line start
+                                       fetches again and waits
 ring access during a core reset        no request is pushed; the packet passes as
                                        received, unanswered
 ring access during a ring reset        input ignored, ``ring_out_valid`` low
@@ -160,18 +165,22 @@ event                  outcome
 =====================  ===========================================================
 core reset alone       Outputs ``depth_ready``, ``point_valid`` and ``rect_valid``
                        fall; registers return to reset values; both ring FIFOs are
-                       cleared at both ends; the ring node passes every packet and
+                       emptied at both ends; the ring node passes every packet and
                        answers none of its own; after release a 240-cycle sweep
                        clears the window, then words are dropped until a ``sof``.
                        The grid RAMs keep their contents.
 ring reset alone       ``ring_out_valid`` falls and input is ignored; both ring
-                       FIFOs are cleared at both ends; core registers and traffic
+                       FIFOs are emptied at both ends; core registers and traffic
                        carry on. After release the node passes nothing until it
                        has seen an idle input word.
-either reset released  An access is carried out exactly when it is answered.
-                       The ring side sees a core reset end two to three ring
-                       cycles after ``rst_n`` rises; a packet captured before
-                       that passes unanswered and is not carried out, and every
-                       later one is answered. After a ring reset the first packet
-                       that follows an idle is answered.
+access cut by a reset  An access in flight when either reset asserts may have
+                       been carried out although it passes unanswered. After a
+                       core reset only a grid write can show it, in the entry
+                       that it addressed.
+either reset released  Every other access is carried out exactly when it is
+                       answered. The ring side sees a core reset end two to
+                       three ring cycles after ``rst_n`` rises; a packet
+                       captured before that passes unanswered and is not carried
+                       out, and every later one is answered. After a ring reset
+                       the first packet that follows an idle is answered.
 =====================  ===========================================================

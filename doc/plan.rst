@@ -271,10 +271,12 @@ that row's last pixel is offered and frees entry 0, and the new row's word
 0 must be allocated by then to keep the lookahead's three edges of slack.
 With no splat read near the boundary, 31 edges are enough.
 
-Output rate. While ``rect_ready`` is high, and as long as the splat engine
-leaves every bank free on at least one edge in every four:
+Output rate. As long as the splat engine leaves every bank's port A free of
+reads, and its port B free of writes, on at least one edge in every four:
 
-- a row's 320 pixels leave on consecutive edges;
+- each pixel of a row is offered on the edge after the one before it is
+  taken, whatever ``rect_ready`` did before, so while ``rect_ready`` is high
+  a row's 320 pixels leave on consecutive edges;
 - a row whose releasing word (the eol of line L + D, the eol of line 239,
   or the early ``sof`` that closes the frame) is accepted at least 34
   edges before the previous row's last pixel is first offered follows that
@@ -296,6 +298,14 @@ repeats its word until then. Four reads of one bank in a row need four
 consecutive pixels on four words of that bank: a step of eight columns or
 more between neighbouring pixels, or each pixel in another row of one
 column pair. Such a run can delay any pixel of a row, in every release.
+
+Port B of a bank is taken by a point that writes it, one edge each, and the
+drain's clears of that bank wait in a queue of four words meanwhile. A
+point that writes nothing leaves port B free. Only a nearer point writes,
+so a long run on port B needs consecutive points on one bank, each nearer
+than the entry that it meets. The drain reads each bank once in eight edges
+of a row, so the queue rides out about 32 edges of writes on one bank, and a
+longer run pauses the row by about one edge for each edge beyond.
 
 Hole fill. An entry at column u (1 <= u <= 318) that is invalid is filled when
 the entries at u - 1 and u + 1 are both valid and their Z differ by no more
@@ -377,11 +387,13 @@ Configuration changes
 fx, fy, cx, cy and ``fill_threshold`` are meant to be written between frames,
 with no pixel in flight. The projector reads fx to cy as each point passes,
 so a write while points are in flight reaches some of them. The drain takes
-bits 14:0 of ``fill_threshold`` at the first entry of each row, and its bit
-15 (``fill_disable``, release 2.3) at every pixel it forms (see Drain). The
-ray grid is likewise written between frames: a line in progress may use old
-or new entries for its remaining columns, and the next line start fetches
-again. The ``displacement`` register is taken by the next ``sof`` and may be
+bits 14:0 of ``fill_threshold`` as it forms column 0 of each row, and its
+bit 15 (``fill_disable``, release 2.3) at every pixel it forms (see Drain).
+The fill stage forms a pixel after the edge that offers the pixel before it
+and no later than the edge that offers it. The ray grid is likewise written
+between frames: a line in progress may use old entries for some of its
+remaining columns and new ones from one column on, and the next line start
+fetches again. The ``displacement`` register is taken by the next ``sof`` and may be
 written at any time.
 
 ``min_range`` (release 1.2) is taken like D, by each ``sof`` pixel as it
@@ -455,13 +467,17 @@ command word enters the output register at edge n + 15 (300 ns), which leaves
 about 100 ns, five ring cycles, of margin. Answers carry a three-bit tag of
 their request, and one whose packet has already left is dropped.
 
-Resets of the crossing. Both ends of both FIFOs are cleared while either
-domain is in reset. Each reset has a copy in the other domain that asserts
-*and* releases through a two-flop synchronizer, and it clears that domain's
-FIFO logic synchronously. The pointer synchronizers have three stages, one
-more than the reset copy, so the clear reaches a side before the other side's
-cleared pointer can. No register of the core is written, and no ring word is
-corrupted, by a reset of the other domain.
+Resets of the crossing. Both FIFOs are emptied while either domain is in
+reset: the pointers of both ends are cleared, and the stored words, which
+take no reset, stay as they are. Each reset has a copy in the other domain
+that asserts *and* releases through a two-flop synchronizer, and it clears
+that domain's FIFO logic synchronously. The pointer synchronizers have three
+stages, one more than the reset copy, so the clear reaches a side before the
+other side's cleared pointer can, and a word that a side takes before its
+clear arrives is one written whole. No register of the core is written, and
+no ring word is corrupted, by a reset of the other domain. An access in
+flight when either reset asserts may have been carried out although its
+answer is lost.
 
 Ray grid access. The grid is loaded through ``grid_address`` and the three
 data registers ``grid_x``, ``grid_y`` and ``grid_z``. A write to ``grid_z``
@@ -497,10 +513,16 @@ BIST_EN pin of every port stays high for the whole run, and the port not under
 test keeps its BIST MEN low, so no splat, drain or grid access reaches a RAM.
 Every MEN is held low for one cycle on each side of a BIST_EN change, as the
 RAM datasheet requires. ``mbist_done`` rises when the run ends and
-``mbist_fail`` shows the OR of the fail bits, during the run too. Every
-BIST_EN stays high after the run until the core reset. BIST is left by ``mbist_en``
-falling and then a core reset, after which the grid must be loaded again. A
-core reset during a run abandons it.
+``mbist_fail`` shows the OR of the fail bits, during the run too.
+``mbist_done`` and ``mbist_fail`` hold until the core reset, which clears
+them. Every BIST_EN stays high after the run until the core reset. BIST is
+left by ``mbist_en`` falling and then a core reset, after which the grid
+must be loaded again. A core reset during a run abandons it.
+
+Once started, a run goes on to ``mbist_done`` whatever ``mbist_en`` does.
+Meanwhile grid accesses are answered: a grid write stores nothing, and a
+grid read leaves the data registers as they stand. A ``bist_control`` write
+acts at once.
 
 Clocks, resets and modes
 ------------------------
@@ -522,6 +544,8 @@ two-flop synchronizer.
   Registers return to their reset values. After release a sweep clears all
   1,920 window words on both ports of all banks (240 cycles), and
   ``depth_ready`` stays low until it ends. The grid RAMs keep their contents.
+  A grid write in progress when the reset asserts may be lost or carried
+  out, and no other entry changes.
 - Ring reset (``ring_rst_n``): ``ring_out_valid`` is low and ring input is
   ignored. The core keeps its registers and its traffic.
 
@@ -547,7 +571,9 @@ synchronizers and ``scan_en`` opens every clock gate through its test pin. No
 chain ends on a synchronizer's first stage. Clock gates cover each pipeline
 stage group, each bank port and the register file. RAMs, clock gates and
 synchronizers each sit behind a wrapper module. The scan ports stand in the
-RTL with ``scan_out`` tied low until the chains are stitched.
+RTL with ``scan_out`` tied low until the chains are stitched. The RTL has no
+scan multiplexers, so in an RTL simulation of shift its functional state
+runs free, and every assertion of the RTL is off while ``scan_en`` is high.
 
 Clock gating
 ------------

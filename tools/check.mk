@@ -78,19 +78,36 @@ $(eq_inputs)/$(check_layout_name)_gate_changed.v: $(eq_inputs)/$(check_layout_na
 	sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $< > $@
 	! cmp -s $< $@
 
-eq_run = sed -e 's|@CANDIDATE@|$(1).v|' -e 's|@NAME@|$(1)|' -e 's|@THREADS@|$(CHECK_THREADS)|' \
-             -e "s|@LIBERTY@|$(foreach lib,$(check_libraries),'$(lib)',)|" -e 's|,]|]|' \
-             tools/eqcheck/job.yaml > $(eq_dir)/$(1).yaml; \
-         cd $$(realpath $(eq_dir)) && eqcheck --config $(1).yaml > $(1).out 2>&1; status=$$?; \
-         grep -h 'Verdict' $(1).out
+# The synthesized netlist without its scan outputs, as the reference has none.
+$(eq_inputs)/synth.v: $(FLOW_DIR)/1_synth.v
+	@mkdir -p $(@D)
+	sed -e 's/, scan_out, /, /' -e 's/^  output \[7:0\] scan_out;$$/  wire [7:0] scan_out;/' $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" -eq 2
 
-eq_inputs_all := $(eq_inputs)/ref.v $(eq_inputs)/stages/hints.lec tools/eqcheck/job.yaml
+# The proof goes in two steps, each a job of its own: the RTL against the
+# synthesized netlist, with synthesis's hints, and that netlist against the
+# layout's. Arguments: the job's template, the candidate.
+eq_run = sed -e 's|@CANDIDATE@|$(2).v|' -e 's|@NAME@|$(2)|' -e 's|@THREADS@|$(CHECK_THREADS)|' \
+             -e "s|@LIBERTY@|$(foreach lib,$(check_libraries),'$(lib)',)|" -e 's|,]|]|' \
+             tools/eqcheck/$(1).yaml > $(eq_dir)/$(2).yaml; \
+         cd $$(realpath $(eq_dir)) && eqcheck --config $(2).yaml > $(2).out 2>&1; status=$$?; \
+         grep -h 'Verdict' $(2).out
+
+eq_inputs_all := $(eq_inputs)/ref.v $(eq_inputs)/synth.v $(eq_inputs)/stages/hints.lec tools/eqcheck/job.yaml \
+    tools/eqcheck/netlists.yaml
 
 equivalence: $(eq_inputs)/$(check_layout_name).v $(eq_inputs_all)
-	@$(call eq_run,$(check_layout_name)); test $$status -eq 0
+	@$(call eq_run,job,synth); test $$status -eq 0
+	@$(call eq_run,netlists,$(check_layout_name)); test $$status -eq 0
 
-equivalence-selftest: $(eq_inputs)/$(check_layout_name)_gate_changed.v $(eq_inputs_all)
-	@$(call eq_run,$(check_layout_name)_gate_changed); test $$status -eq 1
+# One NAND turned into a NOR in the synthesized netlist too
+$(eq_inputs)/synth_gate_changed.v: $(eq_inputs)/synth.v
+	sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $< > $@
+	! cmp -s $< $@
+
+equivalence-selftest: $(eq_inputs)/$(check_layout_name)_gate_changed.v $(eq_inputs)/synth_gate_changed.v $(eq_inputs_all)
+	@$(call eq_run,job,synth_gate_changed); test $$status -eq 1
+	@$(call eq_run,netlists,$(check_layout_name)_gate_changed); test $$status -eq 1
 	@gate=$$(diff $(eq_inputs)/$(check_layout_name).v $< | sed -n 's/^> *sg13g2_nor2_1 \([^ ]*\) .*/\1/p'); \
 	grep -F "suspect: $$gate (sg13g2_nor2_1)" $(eq_dir)/$(check_layout_name)_gate_changed.out
 

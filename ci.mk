@@ -44,7 +44,7 @@ ci-rp-signoff: rp-sources
 # four-state run, each with its self-test, and sign-off's early checks.
 rp-flow-ci: rp-place
 	$(MAKE) --no-print-directory $(RP_VARS) check-floorplan check-floorplan-selftest
-	$(MAKE) --no-print-directory sp-spare-placed sp-spare-report-selftest SP_DIR=$(RP_DIR)
+	$(MAKE) --no-print-directory sp-spare-placed sp-spare-report-selftest SP_DIR=$(RP_DIR) SP_SELFTEST_FLOP=$(RP_SELFTEST_FLOP)
 
 rp-ci-checks: rp-place
 	$(MAKE) --no-print-directory $(RP_VARS) CHECK_DIR=$(RP_DIR)/ci-checks CHECK_DEF=$(RP_FLOW)/6_stitch.def \

@@ -129,8 +129,12 @@ rp-interface: rp-views
 rp-spare-report: rp-views
 	$(MAKE) --no-print-directory sp-spare-report SP_DIR=$(RP_DIR)
 
+# Group 03_02 has no spare flops in this layout, so the self-test moves one
+# of group 01_03.
+RP_SELFTEST_FLOP := spare_01_03_flop_0
+
 rp-spare-report-selftest: rp-views
-	$(MAKE) --no-print-directory sp-spare-report-selftest SP_DIR=$(RP_DIR)
+	$(MAKE) --no-print-directory sp-spare-report-selftest SP_DIR=$(RP_DIR) SP_SELFTEST_FLOP=$(RP_SELFTEST_FLOP)
 
 # ABSTRACT AGAINST 2.2
 # Outline, pins and obstructions must be those of release 2.2, the layout

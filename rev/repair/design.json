@@ -73,10 +73,10 @@
       "+test=backpressure +seed=8 +cases=build/repair/src/tests/cases",
       "+test=backpressure +seed=14 +cases=build/repair/src/tests/cases",
       "+test=core_reset,ring_reset +cases=build/repair/src/tests/cases",
-      "+test=bank_pressure,fill_disable_switch,one_word_run +cases=build/repair/src/tests/cases",
+      "+test=bank_pressure,fill_disable_switch,one_word_run,clear_backlog +cases=build/repair/src/tests/cases",
       "+test=registers,fill_disable_register +cases=build/repair/src/tests/cases",
       "+test=markers,early_sof,d_change,grid_reload,fill_disable +cases=build/repair/src/tests/cases",
-      "+test=bist,shift_assertions +cases=build/repair/src/tests/cases",
+      "+test=bist,shift_assertions,scan_reset_bypass +cases=build/repair/src/tests/cases",
       "+test=bist_inject +seed=5 +cases=build/repair/src/tests/cases",
       "+test=near_range,near_edges,near_backpressure,near_short_line +seed=7 +cases=build/repair/src/tests/cases",
       "+test=row_start_idle,row_start_backlog,bank_hold,min_range_sof,row_margin +cases=build/repair/src/tests/cases"

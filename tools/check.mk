@@ -165,12 +165,15 @@ xprop: $(RTL_FILES) tb/xprop_tb.sv tb/cell_models.sv
 	@$(call xprop_run,$(RTL_FILES),$(xprop_dir)/rtl.log); $(call check_bench_passed,$(xprop_dir)/rtl.log)
 
 # The same run with point_valid left out of reset must fail on that output.
+# The unit is taken from the RTL files given, patched or not.
+xprop_unit := $(filter %point_output.sv,$(RTL_FILES))
+
 xprop-selftest: $(RTL_FILES) tb/xprop_tb.sv tb/cell_models.sv
 	@mkdir -p $(xprop_dir)/unreset
-	sed '0,/point_valid <= 1.b0;/{/point_valid <= 1.b0;/d}' rtl/point_output.sv \
-	    > $(xprop_dir)/unreset/point_output.sv
-	! cmp -s rtl/point_output.sv $(xprop_dir)/unreset/point_output.sv
-	@$(call xprop_run,$(patsubst rtl/point_output.sv,$(xprop_dir)/unreset/point_output.sv,$(RTL_FILES)),$(xprop_dir)/unreset.log); \
+	test -n "$(xprop_unit)"
+	sed '0,/point_valid <= 1.b0;/{/point_valid <= 1.b0;/d}' $(xprop_unit) > $(xprop_dir)/unreset/point_output.sv
+	! cmp -s $(xprop_unit) $(xprop_dir)/unreset/point_output.sv
+	@$(call xprop_run,$(patsubst $(xprop_unit),$(xprop_dir)/unreset/point_output.sv,$(RTL_FILES)),$(xprop_dir)/unreset.log); \
 	test $$status -eq 1
 	grep -q 'point_valid is x' $(xprop_dir)/unreset.log
 

@@ -59,6 +59,21 @@ glasseye_ldc_near_range,setup_slack_ns,0.688547
 glasseye_ldc_near_range,synth_cells,28354
 glasseye_ldc_near_range,timed_endpoints,40668
 glasseye_ldc_near_range,wire_length_um,1.91907e+06
+glasseye_ldc_repair,bench_pixels_per_cycle,1
+glasseye_ldc_repair,bench_point_latency_cycles,6
+glasseye_ldc_repair,cell_area_um2,587940
+glasseye_ldc_repair,core_area_um2,2.55712e+06
+glasseye_ldc_repair,die_area_um2,2.62606e+06
+glasseye_ldc_repair,excepted_endpoints,378
+glasseye_ldc_repair,exceptions,16
+glasseye_ldc_repair,hold_slack_ns,0.058052
+glasseye_ldc_repair,max_delays_ns,8.7
+glasseye_ldc_repair,period_ns,8.7
+glasseye_ldc_repair,power_mw,30.6123
+glasseye_ldc_repair,setup_slack_ns,0.46319
+glasseye_ldc_repair,synth_cells,27242
+glasseye_ldc_repair,timed_endpoints,40408
+glasseye_ldc_repair,wire_length_um,1.91713e+06
 glasseye_ldc_row_start,bench_pixels_per_cycle,1
 glasseye_ldc_row_start,bench_point_latency_cycles,6
 glasseye_ldc_row_start,cell_area_um2,582116

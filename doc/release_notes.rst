@@ -8,9 +8,88 @@ Releases 1.2 and 1.3 are ECOs, each on the routed database of the release
 before it, and release 2.0 is a new netlist and layout of the 1.3 function
 with its core clock gated. Release 2.1 evens out its clock tree,
 release 2.2 adds spare cells to 2.1's layout, and release 2.3 is the first
-metal-only change on 2.2's routed database. Each release is built from one commit, and the
+metal-only change on 2.2's routed database. Release 2.4 is a new netlist
+and layout of the 2.3 function with four defects mended. Each release is built from one commit, and the
 commits between that one and its tag change only records and documents
 unless said otherwise.
+
+Release 2.4
+-----------
+
+Release 2.4 mends four defects of the 2.3 RTL in one new netlist, laid out
+once by the 2.2 flow on the 1.1 floorplan (design review, "Defects of
+release 2.3"; integration notes, "Release 2.4"):
+
+- points that write nothing no longer hold port B of their bank, so the
+  drain's clears no longer starve and a row no longer pauses behind a run
+  of such points;
+- the ring FIFOs' words take no reset and their written flags are gone, so
+  a reset of one domain cannot hand the other a part-cleared word; an
+  access cut by a reset may be carried out unanswered;
+- the ray RAMs' address and data registers take no reset, so a core reset
+  loses at most the grid write in progress;
+- every RTL assertion is off while ``scan_en`` is high.
+
+Each reset copy's scan bypass became a kit multiplexer of its own, since
+synthesis had merged it into the FIFO logic, where sign-off's crossings
+check found a path from ``rst_n`` into the ring domain. The layout needed a
+denser placement (0.65), 10% of Metal4 held back at global route in place
+of 15%, a tree of buffers, a routed repair that reads the tree as sign-off
+does and a clock ECO (run record "Repair release layout"). Equivalence is
+now proved in two steps, RTL to synthesized netlist and that to the
+layout's.
+
+Release 2.4 is built from commit 9ab4d77. ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of it ended SIGNOFF PASS (29
+checks) with every own check passing in the same run, ``signoff run
+--release`` passed (30 checks), and ``.ci/run`` with an empty HOME passed 11
+of 11 steps on a clean clone of 0f4cd5d. The figures below are from the
+clean clone's run (run record "Release 2.4").
+
+=============================  ===============  ===============  ===============
+figure                         2.3              2.4              target
+=============================  ===============  ===============  ===============
+workload power (typical)       30.84 mW         30.61 mW         34.0 mW at most
+idle power (typical, 17 us)    4.76 mW          4.94 mW          5.0 mW at most
+setup WNS (slow)               +0.411 ns        +0.463 ns        met
+hold WNS (fast)                +0.0366 ns       +0.0581 ns       met
+clock skew, ``clk`` (slow)     0.2179 ns        0.2187 ns        0.22 ns
+port skew, ``clk`` (slow)      0.102 ns         0.093 ns         0.5 ns at most
+static IR drop                 0.21%            0.15%            3% per rail
+synthesized cells              27,202           27,242           56,200 at most
+cell area (um2)                594,590          587,940          --
+LEF                            2.2's            2.2's geometry,  --
+                                                new antenna
+                                                figures
+spare logic cells              988 left         1,281, 26 flops  --
+throughput, latency            1.0, 6           1.0, 6           1.0, 6
+=============================  ===============  ===============  ===============
+
+Open and weak points:
+
+- Clock skew is 1.3 ps under the goal and idle power 63 uW under its
+  limit; both margins are thinner than 2.2's.
+- The 2.4 layout needs settings of its own (density, Metal4 reserve, tree
+  buffers, the sign-off aim in the routed repair and the clock ECO), each
+  found on this netlist; a later netlist may need them found again. The
+  ECO stage's own timer reads the tree without coupling, so its moves are
+  judged by sign-off afterwards.
+- Sign-off's default mutant draw has four survivors: #1 (a bank port's
+  read enable during sweep or halt), #8 (the answer FIFO written when no
+  word is pushed, which shows only with the FIFO full, and one access at a
+  time never fills it), #17 (the clear queue's row tag read from the odd
+  entry, which is the head whenever a row's last clear leaves, since every
+  row puts 40 words in each bank's queue of four) and #32 (2.1's
+  survivor). #8 and #17 are equivalent by reasoning, not by proof (run
+  record "Mutants and coverage", release 2.4).
+- The reset crossing tests model the skew of a reset's arrival by forcing
+  part of a word or holding the enables in an own bench. The RTL mend
+  removes the reset from the words, so on 2.4 the tests check the words'
+  survival, not a skew inside other flops.
+- ``shift_assertions`` and ``scan_reset_bypass`` catch only RTL faults:
+  gate-level sign-off runs hold the scan pins at 0.
+- The abstract's antenna figures differ on 136 pins, 104 worse for the
+  chip's check (integration notes, "Release 2.4").
 
 Release 2.3
 -----------

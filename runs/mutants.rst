@@ -663,3 +663,55 @@ reset assignment left out         ``fill_disable_register``
 ================================  ============================================
 
 The hand mutants are not in sign-off's figures.
+
+Release 2.4
+-----------
+
+Release 2.4 is the 2.3 RTL with the four repairs (design review, "Defects
+of release 2.3"), so the draws number their mutants afresh. Only the
+default draw was run; seeds 2 and 3 were not.
+
+Before the 2.4 bench's last two tests, sign-off's default draw (run on
+2026-12-24 in the working tree on the sources of commit aabea85 with the
+bench of e1f49d7) caught 25 of 30 (83.3%, under the bar of 85%) and 18 of
+20 in control logic. The survivors:
+
+======  ============================================================  =============================================
+#       mutant                                                        answer
+======  ============================================================  =============================================
+1       a bank port's ``!halt && !sweep_active`` stuck at 1 in        2.1's survivor; no splat or drain read is
+        ``a_read_next``                                               asked during a sweep, and reads in a halt
+                                                                      reach no RAM
+8       the answer FIFO's ``push`` stuck at 1 as the condition of     shows only when the FIFO is full, when the
+        its word write                                                slot written is the oldest unread word; one
+                                                                      access at a time never fills it, so
+                                                                      equivalent by reasoning
+17      a clear queue's ``queue_head[0]`` stuck at 1 in the index     every row puts 40 words into each bank's
+        of ``row_done_tag``                                           queue of four, so a row's last clear leaves
+                                                                      from entry 3, which the mutant reads too;
+                                                                      equivalent by reasoning
+21      ``rst_n`` stuck at 1 at input A1 of the core reset copy's     killed by ``scan_reset_bypass``
+        scan bypass
+32      ``p0_close`` stuck at 0 in ``item_sof``                       2.1's survivor
+91      a drain term of ``busy`` (control)                            2.1's survivor, answered by invariant in
+                                                                      the 2.2 section
+102     a constant of ``point_output``'s halt branch (control)        2.1's survivor
+======  ============================================================  =============================================
+
+Two tests were added to answer them. ``scan_reset_bypass`` holds a write
+and a read in the core reset with ``scan_mode`` high, where the bypass
+must take the reset at once, and checks that neither is carried out, and
+the same for the ring reset; it fails on #21 in every seed tried, and on
+the same fault in either copy alone. ``clear_backlog`` holds a bank's port
+B with writes across row boundaries, so that the clears of two rows queue
+together (seen with a probe in a local build: 48 such pops); it cannot
+fail on #17, for the reason above, but it fails on the live variant
+``queue_tag[queue_head + 1]``, which the bench passed before, through the
+RTL assertion "row tag reused before its clears were written" and, with
+assertions off, the watchdog.
+
+With both tests in the bench, ``make signoff`` on a clean clone of 9ab4d77
+ran the same draw: 26 of 30 (86.7%) and 18 of 20 in control logic (90%),
+both over their bars. The survivors are #1, #8, #17 and #32, and #91 and
+#102 in control logic, with the answers in the table above. #8 and #17 are
+equivalent by reasoning; neither was proved.

@@ -524,3 +524,45 @@ figure.
      - 0
      - 594,590
      - Release 2.3
+   * - 2.4 repair, first layout: the 2.2 flow on the 2.4 netlist
+     - 38a1adb
+     - global route (overflow in the gap between the lower banks)
+     - +0.662
+     - 0
+     - +0.100
+     - 5 edges
+     - --
+     - --
+     - Repair release layout
+   * - 2.4: density 0.65, 10% of Metal4 held back, tree of buffers
+     - 1f3a358
+     - sign-off (crossings failed, skew 0.291 ns after the bypass mend)
+     - +0.455
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - --
+     - Repair release layout
+   * - 2.4: routed repair with sign-off's aim, clock ECO (read_pending
+       moved, four late leaves one size up)
+     - e1f49d7
+     - sign-off of slack, clocks and goals: skew 0.2187 ns
+     - +0.463
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 587,940
+     - Repair release layout
+   * - release 2.4: make signoff on a clean clone
+     - 9ab4d77
+     - sign-off (PASS, 29 checks, every own check passed in the run);
+       --release PASS (30 checks)
+     - +0.463
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 587,940
+     - Release 2.4
